@@ -1,0 +1,109 @@
+#!/usr/bin/env bash
+# ============================================================================
+# test_checks.sh : target checks against their good and bad cases
+# ============================================================================
+
+# Usage: scripts/test_checks.sh. The case databases are written into
+# CHECKS_WORK, build/checks by default.
+
+set -uo pipefail
+
+fail() {
+  echo "FAIL test_checks: $*"
+  exit 1
+}
+
+repo=$(cd "$(dirname "$0")/.." && pwd)
+cd "$repo" || fail "no $repo"
+work=${CHECKS_WORK:-$repo/build/checks}
+cases=tests/cases/checks
+python=${PYTHON_EXE:-python3}
+openroad=(openroad -no_init -no_splash -exit)
+
+# Tools
+for tool in openroad verilator "$python"; do
+  command -v "$tool" > /dev/null || fail "$tool not found"
+done
+[[ -n ${FLOW_HOME:-} ]] || fail "FLOW_HOME is not set"
+
+# Cases
+rm -rf "$work"
+mkdir -p "$work"
+CASES=$work "${openroad[@]}" $cases/make_cases.tcl > "$work/make_cases.log" 2>&1 \
+  || fail "cases not written, see $work/make_cases.log"
+echo "not a database" > "$work/corrupt.odb"
+
+# Each row gives the check, its input and the verdict expected, which is
+# PASS or the start of the FAIL line. An input of - leaves DATABASE unset.
+# The latency check builds and runs the bench of the design itself, which
+# takes about a minute.
+expectations=(
+  "check_vt.tcl          vt_good.odb             PASS"
+  "check_vt.tcl          vt_slvt40.odb           FAIL: SLVT share 40.0% above 32.0%"
+  "check_vt.tcl          vt_empty.odb            FAIL: no logic cells"
+  "check_vt.tcl          vt_unknown.odb          FAIL: no Vt in the name of 1 standard cell"
+  "check_vt.tcl          missing.odb             FAIL: no database"
+  "check_vt.tcl          corrupt.odb             FAIL: cannot read"
+  "check_vt.tcl          -                       FAIL: DATABASE is not set"
+  "check_utilization.tcl utilization_good.odb    PASS"
+  "check_utilization.tcl utilization_low.odb     FAIL: utilization 44.00% outside 52.0% to 56.0%"
+  "check_utilization.tcl utilization_oblong.odb  FAIL: outline 38.000 x 42.000 um is not square"
+  "check_utilization.tcl outline_good.odb        FAIL: block chest is not chest_partition"
+  "check_utilization.tcl missing.odb             FAIL: no database"
+  "check_outline.tcl     outline_good.odb        PASS"
+  "check_outline.tcl     outline_wide.odb        FAIL: ratio 1.500 outside 1.15 to 1.25"
+  "check_outline.tcl     outline_tall.odb        FAIL: long side is west"
+  "check_outline.tcl     outline_channel.odb     FAIL: west channel 15.000 um wider than 12.0 um"
+  "check_outline.tcl     outline_empty.odb       FAIL: 0 instances of chest_partition"
+  "check_outline.tcl     corrupt.odb             FAIL: cannot read"
+  "check_latency.py      latency_good.log        PASS"
+  "check_latency.py      latency_slow.log        FAIL: broadcast_cycles 5 above 4; refit_cycles 25 above 24"
+  "check_latency.py      latency_skew.log        FAIL: broadcast_skew_cycles 1 above 0"
+  "check_latency.py      latency_unmatched.log   FAIL: broadcast_unmatched 2 above 0"
+  "check_latency.py      latency_no_refit.log    FAIL: no FIGURE refit_cycles"
+  "check_latency.py      latency_old_bench.log   FAIL: no FIGURE broadcast_cycles"
+  "check_latency.py      latency_garbled.log     FAIL: line 8 cannot be read"
+  "check_latency.py      latency_bench_fail.log  FAIL: the bench failed"
+  "check_latency.py      missing.log             FAIL: cannot read"
+  "check_latency.sh      design.json             PASS"
+  "check_latency.sh      missing.json            FAIL: no"
+)
+
+# Runs
+wrong=0
+for row in "${expectations[@]}"; do
+  read -r script input expected <<< "$row"
+  log=$work/${script%.*}_${input%.*}.log
+  case $script in
+    *.tcl)
+      if [[ $input == - ]]; then
+        env -u DATABASE "${openroad[@]}" scripts/$script > "$log" 2>&1
+      else
+        DATABASE=$work/$input "${openroad[@]}" scripts/$script > "$log" 2>&1
+      fi
+      ;;
+    *.py)
+      "$python" scripts/$script $cases/$input > "$log" 2>&1
+      ;;
+    *.sh)
+      [[ $input == design.json ]] && design=$repo/design.json || design=$work/$input
+      LATENCY_WORK=$work/latency scripts/$script "$design" > "$log" 2>&1
+      ;;
+  esac
+  status=$?
+  verdict=$(tail -n 1 "$log")
+  if [[ $expected == PASS ]]; then
+    [[ $status -eq 0 && $verdict == PASS ]]
+  else
+    [[ $status -ne 0 && $verdict == "$expected"* ]]
+  fi
+  if [[ $? -eq 0 ]]; then
+    printf 'ok     %-22s %-24s %s (exit %d)\n' "$script" "$input" "$verdict" "$status"
+  else
+    printf 'WRONG  %-22s %-24s %s (exit %d), expected %s\n' "$script" "$input" "$verdict" "$status" "$expected"
+    wrong=$((wrong + 1))
+  fi
+done
+
+[[ $wrong -eq 0 ]] || fail "$wrong of ${#expectations[@]} cases wrong, logs in $work"
+echo "PASS test_checks: ${#expectations[@]} cases"
