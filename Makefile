@@ -22,6 +22,9 @@ KEY            := flow/stage_key.sh
 # ----------------------------------------------------------------------------
 
 RTL            ?= rtl/chest_pkg.sv $(filter-out rtl/chest_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# The partition is synthesized from its own file list only, so that a change
+# in the top's RTL leaves the partition's stage keys as they are.
+PARTITION_RTL  ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/chest_partition.json"))["files"]))')
 PARTITION_SDC  ?= constraints/chest_partition_func.sdc
 TOP_SDC        ?= constraints/chest_func.sdc
 
@@ -55,8 +58,9 @@ ORFS           = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) --no-print-dire
                    DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
 .PHONY: all synth-partition place-partition abstract-partition ci-partition \
-        synth-top place-top clean-flow FORCE
-all: place-top
+        route-partition views-partition synth-top place-top route-top views-top \
+        signoff clean-flow FORCE
+all: views-partition views-top
 
 # ----------------------------------------------------------------------------
 # Stage template
@@ -70,10 +74,10 @@ $(BUILD)/$(1)/keys/$(2).key: $(4) $(5) FORCE
 	@$(KEY) $$@ '$(TOOLS) $(VT_LIST) $(DONT_USE_CELLS) $(CORNERS) $(PLACE_DENSITY) $(6)' flow/$(3) flow/setup.tcl $(4) $(5)
 
 $(BUILD)/$(1)/$(2): $(BUILD)/$(1)/keys/$(2).key
-	@mkdir -p $(BUILD)/$(1)/logs
+	@mkdir -p $(dir $(BUILD)/$(1)/logs/$(2)) $(dir $(BUILD)/$(1)/$(2))
 	@echo "== $(1) $(2)"
-	@SECONDS=0; env IN=$(4) OUT=$$@.tmp $(6) $(OPENROAD) flow/$(3) > $(BUILD)/$(1)/logs/$(basename $(2)).log 2>&1 \
-	  || { tail -n 20 $(BUILD)/$(1)/logs/$(basename $(2)).log; exit 1; }; \
+	@SECONDS=0; env IN=$(4) OUT=$$@.tmp $(6) $(OPENROAD) flow/$(3) > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
+	  || { tail -n 20 $(BUILD)/$(1)/logs/$(2).log; exit 1; }; \
 	  echo "   $(1) $(2): $$$${SECONDS} s"
 	@mv $$@.tmp $$@
 endef
@@ -87,14 +91,14 @@ P_LEFS         := $(foreach m,$(PARTITION_MACROS),$(LEF_DIR)/$(m).lef)
 P_LIBS         := $(foreach m,$(PARTITION_MACROS),$(LIB_NLDM)/$(m).lib)
 P_ENV          := SDC=$(CURDIR)/$(PARTITION_SDC) MACRO_LIBS="$(P_LIBS)" MACRO_LEFS="$(P_LEFS)"
 
-$(P)/keys/1_synth.key: $(RTL) $(PARTITION_SDC) flow/synth.mk FORCE
-	@$(KEY) $@ "$(TOOLS) $(VT_LIST) $(DONT_USE_CELLS) $(CLOCK_PERIOD)" $(RTL) $(PARTITION_SDC) flow/synth.mk
+$(P)/keys/1_synth.key: $(PARTITION_RTL) $(PARTITION_SDC) flow/synth.mk FORCE
+	@$(KEY) $@ "$(TOOLS) $(VT_LIST) $(DONT_USE_CELLS) $(CLOCK_PERIOD)" $(PARTITION_RTL) $(PARTITION_SDC) flow/synth.mk
 
 $(P)/1_synth.v: $(P)/keys/1_synth.key
 	@mkdir -p $(P)/logs $(P)/reports
 	@echo "== chest_partition 1_synth.v"
 	@SECONDS=0; $(ORFS) DESIGN_NAME=chest_partition FLOW_VARIANT=partition \
-	  VERILOG_FILES="$(abspath $(RTL))" SDC_FILE=$(abspath $(PARTITION_SDC)) \
+	  VERILOG_FILES="$(abspath $(PARTITION_RTL))" SDC_FILE=$(abspath $(PARTITION_SDC)) \
 	  ADDITIONAL_LEFS="$(P_LEFS)" ADDITIONAL_LIBS="$(P_LIBS)" \
 	  do-yosys-canonicalize do-yosys > $(P)/logs/1_synth.log 2>&1 \
 	  || { tail -n 20 $(P)/logs/1_synth.log; exit 1; }; \
@@ -116,14 +120,67 @@ ci-partition: $(P)/3_2_checks.rpt
 place-partition: $(P)/3_4_detail_place.odb
 
 # ----------------------------------------------------------------------------
-# Partition abstract
+# Partition views of the placed database
 # ----------------------------------------------------------------------------
 
-$(eval $(call stage,chest_partition,4_1_abstract.lef,abstract.tcl,$(P)/3_4_detail_place.odb,,$(P_ENV) VIEW=lef))
-$(eval $(call stage,chest_partition,4_2_slow.lib,abstract.tcl,$(P)/3_4_detail_place.odb,$(PARTITION_SDC),$(P_ENV) VIEW=lib CORNERS=slow))
-$(eval $(call stage,chest_partition,4_3_fast.lib,abstract.tcl,$(P)/3_4_detail_place.odb,$(PARTITION_SDC),$(P_ENV) VIEW=lib CORNERS=fast))
+# The top is floorplanned and placed with these, so that it need not wait
+# for the partition's routing. Its clock tree and everything after it use
+# the final views.
+$(eval $(call stage,chest_partition,3_6_abstract.lef,abstract.tcl,$(P)/3_4_detail_place.odb,,$(P_ENV) VIEW=lef))
+$(eval $(call stage,chest_partition,3_7_slow.lib,abstract.tcl,$(P)/3_4_detail_place.odb,$(PARTITION_SDC),$(P_ENV) VIEW=lib CORNERS=slow))
+$(eval $(call stage,chest_partition,3_8_fast.lib,abstract.tcl,$(P)/3_4_detail_place.odb,$(PARTITION_SDC),$(P_ENV) VIEW=lib CORNERS=fast))
 
-abstract-partition: $(P)/4_1_abstract.lef $(P)/4_2_slow.lib $(P)/4_3_fast.lib
+abstract-partition: $(P)/3_6_abstract.lef $(P)/3_7_slow.lib $(P)/3_8_fast.lib
+
+# ----------------------------------------------------------------------------
+# Partition scan, clock tree and routing
+# ----------------------------------------------------------------------------
+
+PF             := $(P)/final
+P_SPEF         := $(PF)/chest_partition.spef
+ROUTE_FILES    := flow/report.tcl scripts/clock_report.tcl
+
+$(eval $(call stage,chest_partition,3_5_scan.odb,scan_stitch.tcl,$(P)/3_4_detail_place.odb,,SCAN_CHAINS="clk {0 1 2 3}"))
+$(eval $(call stage,chest_partition,4_1_cts.odb,cts_partition.tcl,$(P)/3_5_scan.odb,$(PARTITION_SDC) scripts/clock_report.tcl,$(P_ENV)))
+$(eval $(call stage,chest_partition,5_1_global_route.odb,global_route.tcl,$(P)/4_1_cts.odb,$(PARTITION_SDC) $(ROUTE_FILES),$(P_ENV) SIGNAL_LAYERS=M2-M5 CLOCK_LAYERS=M4-M5))
+$(eval $(call stage,chest_partition,5_2_detail_route.odb,detail_route.tcl,$(P)/5_1_global_route.odb,,SIGNAL_LAYERS=M2-M5 CLOCK_LAYERS=M4-M5))
+$(eval $(call stage,chest_partition,final/chest_partition.odb,final.tcl,$(P)/5_2_detail_route.odb,$(PARTITION_SDC) $(ROUTE_FILES),$(P_ENV)))
+
+$(PF)/chest_partition.spef $(PF)/chest_partition.def $(PF)/chest_partition.v: $(PF)/chest_partition.odb ;
+
+$(eval $(call stage,chest_partition,final/chest_partition.png,picture.tcl,$(PF)/chest_partition.odb,,))
+
+# ----------------------------------------------------------------------------
+# Partition hand-off views
+# ----------------------------------------------------------------------------
+
+P_VIEW_FILES   := $(PARTITION_SDC) $(P_SPEF) scripts/clock_report.tcl
+P_VIEW_ENV     := $(P_ENV) SPEF=$(CURDIR)/$(P_SPEF)
+
+$(eval $(call stage,chest_partition,final/chest_partition.lef,views.tcl,$(PF)/chest_partition.odb,,VIEW=lef))
+$(foreach corner,slow typical fast,$(eval $(call stage,chest_partition,final/chest_partition_$(corner).lib,views.tcl,$(PF)/chest_partition.odb,$(P_VIEW_FILES),$(P_VIEW_ENV) VIEW=lib CORNER=$(corner))))
+$(eval $(call stage,chest_partition,final/chest_partition_shift.sdc,views.tcl,$(PF)/chest_partition.odb,$(P_VIEW_FILES) constraints/chest_partition_shift.sdc,$(P_VIEW_ENV) VIEW=sdc CORNER=slow SDC=$(CURDIR)/constraints/chest_partition_shift.sdc))
+
+$(PF)/chest_partition_slow.latency: $(PF)/chest_partition_slow.lib ;
+$(PF)/chest_partition_fast.latency: $(PF)/chest_partition_fast.lib ;
+
+P_GDS_LEFS     := $(foreach vt,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(P_LEFS)
+CELL_GDS       := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(P)/keys/gds.key: $(PF)/chest_partition.def flow/gds.sh FORCE
+	@$(KEY) $@ '$(TOOLS)' flow/gds.sh $(PF)/chest_partition.def
+
+$(PF)/chest_partition.gds: $(P)/keys/gds.key
+	@echo "== chest_partition final/chest_partition.gds"
+	@flow/gds.sh $(PF)/chest_partition.def $@.tmp.gds $(P_GDS_LEFS) -- $(CELL_GDS) > $(P)/logs/final/gds.log 2>&1 \
+	  || { tail -n 20 $(P)/logs/final/gds.log; exit 1; }
+	@mv $@.tmp.gds $@
+
+P_VIEWS        := $(PF)/chest_partition.lef $(foreach corner,slow typical fast,$(PF)/chest_partition_$(corner).lib) \
+                  $(PF)/chest_partition_shift.sdc $(PF)/chest_partition.gds $(PF)/chest_partition.png
+
+route-partition: $(PF)/chest_partition.odb
+views-partition: $(P_VIEWS)
 
 # ----------------------------------------------------------------------------
 # Top
@@ -132,9 +189,9 @@ abstract-partition: $(P)/4_1_abstract.lef $(P)/4_2_slow.lib $(P)/4_3_fast.lib
 T              := $(BUILD)/chest
 T_LEFS         := $(foreach m,$(TOP_MACROS),$(LEF_DIR)/$(m).lef)
 T_LIBS         := $(foreach m,$(TOP_MACROS),$(LIB_NLDM)/$(m).lib)
-T_BLOCKS       := $(P)/4_1_abstract.lef $(P)/4_2_slow.lib $(P)/4_3_fast.lib
+T_BLOCKS       := $(P)/3_6_abstract.lef $(P)/3_7_slow.lib $(P)/3_8_fast.lib
 T_ENV          := SDC=$(CURDIR)/$(TOP_SDC) MACRO_LIBS="$(T_LIBS)" MACRO_LEFS="$(T_LEFS)" \
-                  PARTITION_LEF=$(P)/4_1_abstract.lef BLOCK_LIBS="slow $(P)/4_2_slow.lib fast $(P)/4_3_fast.lib"
+                  PARTITION_LEF=$(P)/3_6_abstract.lef BLOCK_LIBS="slow $(P)/3_7_slow.lib fast $(P)/3_8_fast.lib"
 
 # The partition is a black box here. Its timing and layout come from the
 # abstract at the floorplan. The front end still elaborates the partition's
@@ -163,8 +220,75 @@ $(eval $(call stage,chest,3_1_global_place.odb,global_place.tcl,$(T)/2_4_scan.od
 $(eval $(call stage,chest,3_3_repair.odb,repair.tcl,$(T)/3_1_global_place.odb,$(TOP_SDC) $(T_BLOCKS),$(T_ENV)))
 $(eval $(call stage,chest,3_4_detail_place.odb,detail_place.tcl,$(T)/3_3_repair.odb,$(TOP_SDC) $(T_BLOCKS),$(T_ENV) IMAGE=$(CURDIR)/build/chest_placed.png))
 
+# ----------------------------------------------------------------------------
+# Top scan, clock tree and routing
+# ----------------------------------------------------------------------------
+
+# From the clock tree on, the top is timed with the routed partition's views
+# and its tree is balanced to the insertion delay that they measured.
+TF             := $(T)/final
+T_LATENCY      := $(PF)/chest_partition_slow.latency $(PF)/chest_partition_fast.latency
+T_FINAL_BLOCKS := $(PF)/chest_partition_slow.lib $(PF)/chest_partition_fast.lib $(T_LATENCY)
+T_FINAL_ENV    := SDC=$(CURDIR)/$(TOP_SDC) MACRO_LIBS="$(T_LIBS)" MACRO_LEFS="$(T_LEFS)" \
+                  BLOCK_LIBS="slow $(CURDIR)/$(PF)/chest_partition_slow.lib fast $(CURDIR)/$(PF)/chest_partition_fast.lib" \
+                  BLOCK_LATENCY_FILES="$(CURDIR)/$(PF)/chest_partition_slow.latency $(CURDIR)/$(PF)/chest_partition_fast.latency"
+
+$(eval $(call stage,chest,3_5_scan.odb,scan_stitch.tcl,$(T)/3_4_detail_place.odb,,SCAN_CHAINS="clk {16 17 18} hclk {19}"))
+$(eval $(call stage,chest,4_1_cts.odb,cts_top.tcl,$(T)/3_5_scan.odb,$(TOP_SDC) $(T_FINAL_BLOCKS) scripts/clock_report.tcl,$(T_FINAL_ENV)))
+$(eval $(call stage,chest,5_1_global_route.odb,global_route.tcl,$(T)/4_1_cts.odb,$(TOP_SDC) $(T_FINAL_BLOCKS) $(ROUTE_FILES),$(T_FINAL_ENV) SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7))
+$(eval $(call stage,chest,5_2_detail_route.odb,detail_route.tcl,$(T)/5_1_global_route.odb,,SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7))
+$(eval $(call stage,chest,final/chest.odb,final.tcl,$(T)/5_2_detail_route.odb,$(TOP_SDC) $(T_FINAL_BLOCKS) $(ROUTE_FILES),$(T_FINAL_ENV)))
+$(eval $(call stage,chest,final/chest_shift.sdc,views.tcl,$(TF)/chest.odb,$(TF)/chest.spef constraints/chest_shift.sdc $(T_FINAL_BLOCKS),$(T_FINAL_ENV) VIEW=sdc CORNER=slow SPEF=$(CURDIR)/$(TF)/chest.spef BLOCK_LIB=$(CURDIR)/$(PF)/chest_partition_slow.lib SDC=$(CURDIR)/constraints/chest_shift.sdc))
+
+$(TF)/chest.spef $(TF)/chest.def $(TF)/chest.v: $(TF)/chest.odb ;
+
+$(eval $(call stage,chest,final/chest.png,picture.tcl,$(TF)/chest.odb,,))
+
+T_GDS_LEFS     := $(foreach vt,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(T_LEFS) $(PF)/chest_partition.lef
+
+$(T)/keys/gds.key: $(TF)/chest.def $(PF)/chest_partition.gds $(PF)/chest_partition.lef flow/gds.sh FORCE
+	@$(KEY) $@ '$(TOOLS)' flow/gds.sh $(TF)/chest.def $(PF)/chest_partition.gds $(PF)/chest_partition.lef
+
+$(TF)/chest.gds: $(T)/keys/gds.key
+	@echo "== chest final/chest.gds"
+	@flow/gds.sh $(TF)/chest.def $@.tmp.gds $(T_GDS_LEFS) -- $(CELL_GDS) $(PF)/chest_partition.gds > $(T)/logs/final/gds.log 2>&1 \
+	  || { tail -n 20 $(T)/logs/final/gds.log; exit 1; }
+	@mv $@.tmp.gds $@
+
 synth-top: $(T)/1_synth.v
 place-top: $(T)/3_4_detail_place.odb
+route-top: $(TF)/chest.odb
+views-top: $(TF)/chest_shift.sdc $(TF)/chest.gds $(TF)/chest.png
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# The command judges each level, and the project's own scripts cover what it
+# does not measure. Every step runs whatever an earlier one gave, and the
+# target fails if any step failed. Only SIGNOFF PASS at both levels and a
+# pass of every script is a sign-off.
+REPORTS        := build/reports
+
+signoff: views-partition views-top
+	@mkdir -p $(REPORTS)
+	@failed=""; \
+	run() { name=$$1; shift; echo "== $$name"; \
+	  if "$$@" > $(REPORTS)/$$name.log 2>&1; then tail -n 3 $(REPORTS)/$$name.log; \
+	  else tail -n 20 $(REPORTS)/$$name.log; failed="$$failed $$name"; fi; }; \
+	run signoff_partition signoff run signoff/chest_partition.toml -j $(THREADS) --record; \
+	run signoff_top signoff run signoff/chest.toml -j $(THREADS) --record; \
+	run scan_partition scripts/check_scan.sh chest_partition $(PF)/chest_partition.odb; \
+	run scan_top scripts/check_scan.sh chest $(TF)/chest.odb $(PF)/chest_partition.odb; \
+	run xprop scripts/check_xprop.sh; \
+	run vt_partition env DATABASE=$(PF)/chest_partition.odb $(OPENROAD) scripts/check_vt.tcl; \
+	run vt_top env DATABASE=$(TF)/chest.odb $(OPENROAD) scripts/check_vt.tcl; \
+	run utilization env DATABASE=$(PF)/chest_partition.odb $(OPENROAD) scripts/check_utilization.tcl; \
+	run outline env DATABASE=$(TF)/chest.odb $(OPENROAD) scripts/check_outline.tcl; \
+	run latency scripts/check_latency.sh; \
+	run flat_timing scripts/flat_timing.sh $(REPORTS)/flat_timing; \
+	if [[ -n "$$failed" ]]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
 
 clean-flow:
 	rm -rf $(BUILD)/chest_partition $(BUILD)/chest $(BUILD)/orfs

@@ -120,20 +120,27 @@ stage  = "layout"
 reason = "scan flip-flops are swapped in and stitched into chains on the placed database"
 
 # ---- power
-# Bumps stand on a 40 um pitch for each rail, with the two rails offset by
-# half a pitch, and each feeds the M9 strap beneath it.
+# Bumps stand on a 40 um pitch for each rail over the 365.04 x 304.56 um
+# die, with the two rails offset by half a pitch. Each feeds the vertical
+# M9 strap beneath it, so its x is the centre of the nearest strap of its
+# net (VDD at 2.8 + 10.8 k um, VSS at 4.8 + 10.8 k um).
 [power]
 sources.VDD = [
-  ["M9",  20.0,  20.0], ["M9",  60.0,  20.0], ["M9", 100.0,  20.0], ["M9", 140.0,  20.0], ["M9", 180.0,  20.0], ["M9", 220.0,  20.0], ["M9", 260.0,  20.0],
-  ["M9",  20.0,  60.0], ["M9",  60.0,  60.0], ["M9", 100.0,  60.0], ["M9", 140.0,  60.0], ["M9", 180.0,  60.0], ["M9", 220.0,  60.0], ["M9", 260.0,  60.0],
-  ["M9",  20.0, 100.0], ["M9",  60.0, 100.0], ["M9", 100.0, 100.0], ["M9", 140.0, 100.0], ["M9", 180.0, 100.0], ["M9", 220.0, 100.0], ["M9", 260.0, 100.0],
-  ["M9",  20.0, 140.0], ["M9",  60.0, 140.0], ["M9", 100.0, 140.0], ["M9", 140.0, 140.0], ["M9", 180.0, 140.0], ["M9", 220.0, 140.0], ["M9", 260.0, 140.0],
-  ["M9",  20.0, 180.0], ["M9",  60.0, 180.0], ["M9", 100.0, 180.0], ["M9", 140.0, 180.0], ["M9", 180.0, 180.0], ["M9", 220.0, 180.0], ["M9", 260.0, 180.0],
+  ["M9",  24.40,   20.0], ["M9",  56.80,   20.0], ["M9", 100.00,   20.0], ["M9", 143.20,   20.0], ["M9", 175.60,   20.0], ["M9", 218.80,   20.0], ["M9", 262.00,   20.0], ["M9", 305.20,   20.0], ["M9", 337.60,   20.0],
+  ["M9",  24.40,   60.0], ["M9",  56.80,   60.0], ["M9", 100.00,   60.0], ["M9", 143.20,   60.0], ["M9", 175.60,   60.0], ["M9", 218.80,   60.0], ["M9", 262.00,   60.0], ["M9", 305.20,   60.0], ["M9", 337.60,   60.0],
+  ["M9",  24.40,  100.0], ["M9",  56.80,  100.0], ["M9", 100.00,  100.0], ["M9", 143.20,  100.0], ["M9", 175.60,  100.0], ["M9", 218.80,  100.0], ["M9", 262.00,  100.0], ["M9", 305.20,  100.0], ["M9", 337.60,  100.0],
+  ["M9",  24.40,  140.0], ["M9",  56.80,  140.0], ["M9", 100.00,  140.0], ["M9", 143.20,  140.0], ["M9", 175.60,  140.0], ["M9", 218.80,  140.0], ["M9", 262.00,  140.0], ["M9", 305.20,  140.0], ["M9", 337.60,  140.0],
+  ["M9",  24.40,  180.0], ["M9",  56.80,  180.0], ["M9", 100.00,  180.0], ["M9", 143.20,  180.0], ["M9", 175.60,  180.0], ["M9", 218.80,  180.0], ["M9", 262.00,  180.0], ["M9", 305.20,  180.0], ["M9", 337.60,  180.0],
+  ["M9",  24.40,  220.0], ["M9",  56.80,  220.0], ["M9", 100.00,  220.0], ["M9", 143.20,  220.0], ["M9", 175.60,  220.0], ["M9", 218.80,  220.0], ["M9", 262.00,  220.0], ["M9", 305.20,  220.0], ["M9", 337.60,  220.0],
+  ["M9",  24.40,  260.0], ["M9",  56.80,  260.0], ["M9", 100.00,  260.0], ["M9", 143.20,  260.0], ["M9", 175.60,  260.0], ["M9", 218.80,  260.0], ["M9", 262.00,  260.0], ["M9", 305.20,  260.0], ["M9", 337.60,  260.0],
+  ["M9",  24.40,  300.0], ["M9",  56.80,  300.0], ["M9", 100.00,  300.0], ["M9", 143.20,  300.0], ["M9", 175.60,  300.0], ["M9", 218.80,  300.0], ["M9", 262.00,  300.0], ["M9", 305.20,  300.0], ["M9", 337.60,  300.0],
 ]
 sources.VSS = [
-  ["M9",  40.0,  40.0], ["M9",  80.0,  40.0], ["M9", 120.0,  40.0], ["M9", 160.0,  40.0], ["M9", 200.0,  40.0], ["M9", 240.0,  40.0],
-  ["M9",  40.0,  80.0], ["M9",  80.0,  80.0], ["M9", 120.0,  80.0], ["M9", 160.0,  80.0], ["M9", 200.0,  80.0], ["M9", 240.0,  80.0],
-  ["M9",  40.0, 120.0], ["M9",  80.0, 120.0], ["M9", 120.0, 120.0], ["M9", 160.0, 120.0], ["M9", 200.0, 120.0], ["M9", 240.0, 120.0],
-  ["M9",  40.0, 160.0], ["M9",  80.0, 160.0], ["M9", 120.0, 160.0], ["M9", 160.0, 160.0], ["M9", 200.0, 160.0], ["M9", 240.0, 160.0],
-  ["M9",  40.0, 200.0], ["M9",  80.0, 200.0], ["M9", 120.0, 200.0], ["M9", 160.0, 200.0], ["M9", 200.0, 200.0], ["M9", 240.0, 200.0],
+  ["M9",  37.20,   40.0], ["M9",  80.40,   40.0], ["M9", 123.60,   40.0], ["M9", 156.00,   40.0], ["M9", 199.20,   40.0], ["M9", 242.40,   40.0], ["M9", 274.80,   40.0], ["M9", 318.00,   40.0], ["M9", 361.20,   40.0],
+  ["M9",  37.20,   80.0], ["M9",  80.40,   80.0], ["M9", 123.60,   80.0], ["M9", 156.00,   80.0], ["M9", 199.20,   80.0], ["M9", 242.40,   80.0], ["M9", 274.80,   80.0], ["M9", 318.00,   80.0], ["M9", 361.20,   80.0],
+  ["M9",  37.20,  120.0], ["M9",  80.40,  120.0], ["M9", 123.60,  120.0], ["M9", 156.00,  120.0], ["M9", 199.20,  120.0], ["M9", 242.40,  120.0], ["M9", 274.80,  120.0], ["M9", 318.00,  120.0], ["M9", 361.20,  120.0],
+  ["M9",  37.20,  160.0], ["M9",  80.40,  160.0], ["M9", 123.60,  160.0], ["M9", 156.00,  160.0], ["M9", 199.20,  160.0], ["M9", 242.40,  160.0], ["M9", 274.80,  160.0], ["M9", 318.00,  160.0], ["M9", 361.20,  160.0],
+  ["M9",  37.20,  200.0], ["M9",  80.40,  200.0], ["M9", 123.60,  200.0], ["M9", 156.00,  200.0], ["M9", 199.20,  200.0], ["M9", 242.40,  200.0], ["M9", 274.80,  200.0], ["M9", 318.00,  200.0], ["M9", 361.20,  200.0],
+  ["M9",  37.20,  240.0], ["M9",  80.40,  240.0], ["M9", 123.60,  240.0], ["M9", 156.00,  240.0], ["M9", 199.20,  240.0], ["M9", 242.40,  240.0], ["M9", 274.80,  240.0], ["M9", 318.00,  240.0], ["M9", 361.20,  240.0],
+  ["M9",  37.20,  280.0], ["M9",  80.40,  280.0], ["M9", 123.60,  280.0], ["M9", 156.00,  280.0], ["M9", 199.20,  280.0], ["M9", 242.40,  280.0], ["M9", 274.80,  280.0], ["M9", 318.00,  280.0], ["M9", 361.20,  280.0],
 ]
