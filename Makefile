@@ -144,7 +144,9 @@ $(eval $(call stage,chest_partition,3_5_scan.odb,scan_stitch.tcl,$(P)/3_4_detail
 $(eval $(call stage,chest_partition,4_1_cts.odb,cts_partition.tcl,$(P)/3_5_scan.odb,$(PARTITION_SDC) scripts/clock_report.tcl,$(P_ENV)))
 $(eval $(call stage,chest_partition,5_1_global_route.odb,global_route.tcl,$(P)/4_1_cts.odb,$(PARTITION_SDC) $(ROUTE_FILES),$(P_ENV) SIGNAL_LAYERS=M2-M5 CLOCK_LAYERS=M4-M5))
 $(eval $(call stage,chest_partition,5_2_detail_route.odb,detail_route.tcl,$(P)/5_1_global_route.odb,,SIGNAL_LAYERS=M2-M5 CLOCK_LAYERS=M4-M5))
-$(eval $(call stage,chest_partition,final/chest_partition.odb,final.tcl,$(P)/5_2_detail_route.odb,$(PARTITION_SDC) $(ROUTE_FILES),$(P_ENV)))
+$(eval $(call stage,chest_partition,5_2_detail_route.spef,extract.tcl,$(P)/5_2_detail_route.odb,,))
+$(eval $(call stage,chest_partition,5_3_eco.odb,eco.tcl,$(P)/5_2_detail_route.odb,$(PARTITION_SDC) $(P)/5_2_detail_route.spef flow/report.tcl,$(P_ENV) SPEF=$(P)/5_2_detail_route.spef SIGNAL_LAYERS=M2-M5 CLOCK_LAYERS=M4-M5))
+$(eval $(call stage,chest_partition,final/chest_partition.odb,final.tcl,$(P)/5_3_eco.odb,$(PARTITION_SDC) $(ROUTE_FILES),$(P_ENV)))
 
 $(PF)/chest_partition.spef $(PF)/chest_partition.def $(PF)/chest_partition.v: $(PF)/chest_partition.odb ;
 
@@ -237,7 +239,9 @@ $(eval $(call stage,chest,3_5_scan.odb,scan_stitch.tcl,$(T)/3_4_detail_place.odb
 $(eval $(call stage,chest,4_1_cts.odb,cts_top.tcl,$(T)/3_5_scan.odb,$(TOP_SDC) $(T_FINAL_BLOCKS) scripts/clock_report.tcl,$(T_FINAL_ENV)))
 $(eval $(call stage,chest,5_1_global_route.odb,global_route.tcl,$(T)/4_1_cts.odb,$(TOP_SDC) $(T_FINAL_BLOCKS) $(ROUTE_FILES),$(T_FINAL_ENV) SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7))
 $(eval $(call stage,chest,5_2_detail_route.odb,detail_route.tcl,$(T)/5_1_global_route.odb,,SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7))
-$(eval $(call stage,chest,final/chest.odb,final.tcl,$(T)/5_2_detail_route.odb,$(TOP_SDC) $(T_FINAL_BLOCKS) $(ROUTE_FILES),$(T_FINAL_ENV)))
+$(eval $(call stage,chest,5_2_detail_route.spef,extract.tcl,$(T)/5_2_detail_route.odb,,))
+$(eval $(call stage,chest,5_3_eco.odb,eco.tcl,$(T)/5_2_detail_route.odb,$(TOP_SDC) $(T_FINAL_BLOCKS) $(T)/5_2_detail_route.spef flow/report.tcl,$(T_FINAL_ENV) SPEF=$(T)/5_2_detail_route.spef SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7))
+$(eval $(call stage,chest,final/chest.odb,final.tcl,$(T)/5_3_eco.odb,$(TOP_SDC) $(T_FINAL_BLOCKS) $(ROUTE_FILES),$(T_FINAL_ENV)))
 $(eval $(call stage,chest,final/chest_shift.sdc,views.tcl,$(TF)/chest.odb,$(TF)/chest.spef constraints/chest_shift.sdc $(T_FINAL_BLOCKS),$(T_FINAL_ENV) VIEW=sdc CORNER=slow SPEF=$(CURDIR)/$(TF)/chest.spef BLOCK_LIB=$(CURDIR)/$(PF)/chest_partition_slow.lib SDC=$(CURDIR)/constraints/chest_shift.sdc))
 
 $(TF)/chest.spef $(TF)/chest.def $(TF)/chest.v: $(TF)/chest.odb ;

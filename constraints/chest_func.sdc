@@ -58,19 +58,21 @@ set_output_delay {*}$ahb -max [expr {0.40 * $ahb_period}] $ahb_outputs
 set_output_delay {*}$ahb -min 0 $ahb_outputs
 
 # scan chains, 0 to 18 on clk and 19 on hclk
+# In this mode the scan pins meet only the chip's test multiplexers beside
+# the pins, so they get 10% of the period. Shift mode gives them 40%.
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 19} {incr chain} {
   lappend core_scan_in "scan_in\[$chain\]"
   lappend core_scan_out "scan_out\[$chain\]"
 }
-set_input_delay {*}$core -max [expr {0.40 * $core_period}] [get_ports $core_scan_in]
+set_input_delay {*}$core -max [expr {0.10 * $core_period}] [get_ports $core_scan_in]
 set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
-set_output_delay {*}$core -max [expr {0.40 * $core_period}] [get_ports $core_scan_out]
+set_output_delay {*}$core -max [expr {0.10 * $core_period}] [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
-set_input_delay {*}$ahb -max [expr {0.40 * $ahb_period}] [get_ports {scan_in[19]}]
+set_input_delay {*}$ahb -max [expr {0.10 * $ahb_period}] [get_ports {scan_in[19]}]
 set_input_delay {*}$ahb -min 0 [get_ports {scan_in[19]}]
-set_output_delay {*}$ahb -max [expr {0.40 * $ahb_period}] [get_ports {scan_out[19]}]
+set_output_delay {*}$ahb -max [expr {0.10 * $ahb_period}] [get_ports {scan_out[19]}]
 set_output_delay {*}$ahb -min 0 [get_ports {scan_out[19]}]
 
 # ---- clock crossing

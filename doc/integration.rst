@@ -96,5 +96,10 @@ UEs below six PRBs use table sequences (interface specification, section
 
 Scan shift runs at 100 MHz with ``scan_en`` and ``scan_mode`` at 1. Chains
 0 to 15 pass through the partitions, chains 16 to 18 hold the top's ``clk``
-registers and chain 19 its ``hclk`` registers. Chains are stitched after
-placement (not done yet).
+registers and chain 19 its ``hclk`` registers. Chains are stitched in
+placement order after detailed placement, and every chain ends on a scan
+flip-flop, never on a synchronizer stage.
+
+In functional mode the scan pins must meet only the chip's test
+multiplexers beside the pins. Their input and output delays are 10% of the
+clock period in that mode and 40% of the 10 ns shift period in shift mode.

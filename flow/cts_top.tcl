@@ -148,11 +148,9 @@ foreach inst [lsort -unique [lmap entry $macro_pins {lindex $entry 0}]] {
     [expr {double($distance) / $dbu}] [$leaf getName]]
 }
 
-# The tree builder also puts the two clock gates on the macro tree, which
-# left their registers (the est_data port registers among them) about 14 ps
-# ahead of the mean at the slow corner. Each gate and each macro buffer is
-# moved to the register tree net whose arrival, plus the delay below it,
-# comes nearest the mean register arrival. Distance costs 0.2 ps a micron.
+# Each clock gate, macro buffer and partition buffer is moved to the tree
+# net whose arrival, plus 0.2 ps a micron of new wire and the delay below
+# the element, comes nearest the mean arrival at the registers of its clock.
 
 # Clock nets get no estimated parasitics while their clock is ideal.
 set_propagated_clock [all_clocks]
@@ -256,6 +254,20 @@ proc sink_arrival {sink} {
   return $time
 }
 
+# The clock port's own net, as a candidate for the partitions, whose
+# registers sit almost as deep as the top's whole tree: its arrival is taken
+# at a load, and its place is the port's.
+proc port_candidate {} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm clk]
+  set net [$bterm getNet]
+  set load [lindex [get_pins -of_objects [get_nets [$net getName]]] 0]
+  set box [$bterm getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  return [list [arrival $load] \
+    [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}] $net]
+}
+
 # Delay from an element's input to the mean of its sinks
 proc delay_below {name} {
   global element_cells element_sinks
@@ -272,7 +284,7 @@ proc delay_below {name} {
 # an element of that tree needs
 proc core_clock_margin {} {
   global candidates element_cells element_clock mean
-  set earliest inf
+  set earliest [lindex [port_candidate] 0]
   dict for {candidate driver} [dict get $candidates clk] {
     set earliest [expr {min($earliest, [arrival $driver])}]
   }
@@ -325,23 +337,77 @@ dict for {name cell} $element_cells {
   set below [delay_below $name]
   set target [expr {[dict get $mean $clock] - $below}]
   lassign [location $cell] x y
-  set best ""
+  set best_net ""
+  set best_arrival 0.0
   set best_cost inf
+  if {$clock eq "clk"} {
+    lassign [port_candidate] port_arrival px py port_net
+    set best_cost [expr {abs($port_arrival + 0.2 * (abs($px - $x) + abs($py - $y)) - $target)}]
+    set best_net $port_net
+    set best_arrival $port_arrival
+  }
   dict for {candidate driver} [dict get $candidates $clock] {
     lassign [location [get_cells -of_objects $driver]] cx cy
-    set cost [expr {abs([arrival $driver] - $target) + 0.2 * (abs($cx - $x) + abs($cy - $y))}]
+    set cost [expr {abs([arrival $driver] + 0.2 * (abs($cx - $x) + abs($cy - $y)) - $target)}]
     if {$cost < $best_cost} {
       set best_cost $cost
-      set best $driver
+      set best_net [[sta::sta_to_db_pin $driver] getNet]
+      set best_arrival [arrival $driver]
     }
   }
-  set net [[sta::sta_to_db_pin $best] getNet]
+  set net $best_net
   set iterm [sta::sta_to_db_pin $input]
-  puts [format "%-60s %6.1f ps below, input was at %6.1f, now on %s at %6.1f" $name $below \
-    [arrival $input] [$net getName] [arrival $best]]
+  puts [format "%-60s %6.1f ps below, input was at %6.1f, target %6.1f, now on %s at %6.1f" $name $below \
+    [arrival $input] $target [$net getName] $best_arrival]
   $iterm disconnect
   $iterm connect $net
 }
+
+# Whether a cell drives a partition's clock pin, through buffers or not
+proc feeds_partition {inst} {
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return 0
+  }
+  foreach iterm [[$output getNet] getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master getName] eq "chest_partition"} {
+      return 1
+    }
+    if {[$iterm isInputSignal] && [regexp {^BUF} [$master getName]] && [feeds_partition [$iterm getInst]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Partition trunk
+# The partitions' buffers that hang on the clock port's net get a trunk
+# buffer of their own at the port. The port then drives two short loads,
+# this trunk and the register tree, so that delay can go ahead of the
+# register tree alone.
+set port_net [[$block findBTerm clk] getNet]
+set trunk_loads {}
+foreach iterm [$port_net getITerms] {
+  if {[feeds_partition [$iterm getInst]]} {
+    lappend trunk_loads $iterm
+  }
+}
+if {[llength $trunk_loads]} {
+  set port_box [[$block findBTerm clk] getBBox]
+  set trunk [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] clkbuf_partitions]
+  $trunk setLocation [$port_box xCenter] [$port_box yCenter]
+  $trunk setPlacementStatus PLACED
+  set trunk_net [odb::dbNet_create $block clkbuf_partitions_net]
+  $trunk_net setSigType CLOCK
+  foreach iterm $trunk_loads {
+    $iterm disconnect
+    $iterm connect $trunk_net
+  }
+  [$trunk findITerm A] connect $port_net
+  [$trunk findITerm Y] connect $trunk_net
+}
+puts "Partition buffers on the trunk: [llength $trunk_loads]"
 
 # Buffers of the macro tree that now drive nothing
 set removed 1
@@ -374,6 +440,58 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 repair_clock_nets
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Partitions against the top's registers
+# ----------------------------------------------------------------------------
+
+# The long wires from the clock port to the partitions' buffers make the
+# partitions' registers later than the estimate above. Buffers go between
+# the port and the register tree, never ahead of a partition, until the
+# partitions' mean arrival is within half a buffer (12 ps) of the registers'
+# mean.
+proc partition_offset {} {
+  global partition_latency mean
+  measure
+  set times {}
+  foreach cell [get_cells -filter "ref_name == chest_partition"] {
+    lappend times [expr {[arrival [get_pins [get_full_name $cell]/clk]] + $partition_latency}]
+  }
+  set partitions [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  puts [format "Partition registers %.1f ps, top registers %.1f ps" $partitions [dict get $mean clk]]
+  return [expr {$partitions - [dict get $mean clk]}]
+}
+
+set offset [partition_offset]
+set register_delay 0
+while {$offset > 12.0 && $register_delay < 12} {
+  set port_net [[$block findBTerm clk] getNet]
+  set moved {}
+  foreach iterm [$port_net getITerms] {
+    if {[[$iterm getInst] getName] ne "clkbuf_partitions"} {
+      lappend moved $iterm
+    }
+  }
+  lassign [[lindex $moved 0] getAvgXY] found x y
+  set name clkbuf_registers_[incr register_delay]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $net
+  estimate_parasitics -placement
+  set offset [partition_offset]
+}
+puts "Buffers ahead of the register tree for the partitions: $register_delay"
+
+# The registers moved, and the port budgets with them.
+read_sdc $::env(SDC)
 
 report_corner_slacks
 

@@ -14,4 +14,7 @@ save_image -resolution [expr {[$die dx] / double($dbu) / 600}] \
   -display_option {{Nets/Ground} false} \
   -display_option {{Nets/Signal} false} \
   -display_option {{Instances/Physical/Fill cell} false} \
-  $::env(OUT)
+  $::env(OUT).png
+
+# The image format follows the file name, so the picture is renamed after.
+file rename -force $::env(OUT).png $::env(OUT)

@@ -29,12 +29,13 @@ input_pct = [0, 40]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5
 
-# Scan ports keep their shift budget against the functional clocks.
+# In functional mode the scan pins meet only the chip's test multiplexers
+# beside the pins, so they get 10% of the period.
 [[timing.port]]
 name       = "scan_*"
 modes      = ["func"]
-input_pct  = [0, 40]
-output_pct = [0, 40]
+input_pct  = [0, 10]
+output_pct = [0, 10]
 driver     = "BUFx4_ASAP7_75t_R"
 load_ff    = 5
 

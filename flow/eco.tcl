@@ -1,0 +1,102 @@
+# ============================================================================
+# eco.tcl : timing repair on the routed database
+# ============================================================================
+
+read_db $::env(IN)
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/report.tcl
+source $platform_dir/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Timing on the extracted wires
+# ----------------------------------------------------------------------------
+
+foreach corner $corners {
+  read_spef -corner $corner $::env(SPEF)
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+puts "Before repair"
+report_corner_slacks
+
+# Pins of every net as routed
+proc net_pins {block} {
+  set pins {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set members {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend members [list [$inst getName] [[$iterm getMTerm] getName] \
+        [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    dict set pins [$net getName] [lsort $members]
+  }
+  return $pins
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+set routed_pins [net_pins $block]
+remove_fillers
+global_route -start_incremental
+
+# The extraction rules read 40 ps worse than the global-route estimate on
+# the partition's worst path, so setup is repaired to a margin here.
+repair_electrical
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 6
+puts "After repair, before legalization"
+report_corner_slacks
+detailed_placement
+global_connect
+
+# A net whose pins changed, moved or were resized loses its wires, so the
+# router takes it again. The others keep theirs.
+set touched 0
+dict for {name members} [net_pins $block] {
+  if {[dict exists $routed_pins $name] && [dict get $routed_pins $name] eq $members} {
+    continue
+  }
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr touched
+}
+puts "Nets to route again: $touched"
+# The routed wires count as usage, so the incremental routes can leave a
+# little overflow, which detailed routing resolves.
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file [file rootname $::env(OUT)]_congestion.rpt
+
+# ----------------------------------------------------------------------------
+# Fill and routes
+# ----------------------------------------------------------------------------
+
+set fill_cells {}
+foreach vt {L R SL} {
+  foreach master {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${master}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+detailed_route \
+  -output_drc [file rootname $::env(OUT)]_drc.rpt \
+  -droute_end_iter 64 \
+  -or_seed 42 \
+  -verbose 1
+puts "Detailed-route violations: [detailed_route_num_drvs]"
+report_vt_share
+write_db $::env(OUT)
