@@ -65,6 +65,13 @@ name  = "fakeram7_64x28"
 model = ["rtl/sim/fakeram7_64x28.v"]
 
 # ---- scan
+# The partition has no test-mode logic of its own. scan_mode is kept so
+# that every partition copy and the top share one scan interface.
+[[allow]]
+what   = "unread_input"
+names  = ["scan_mode"]
+reason = "no logic in the partition depends on test mode; the port keeps the scan interface of every copy the same"
+
 [[inserted]]
 hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
