@@ -288,10 +288,10 @@ chest_partition  27,000   65,205       six complex multipliers of 23 x 16 bits (
                                        twiddle, input, output) at 5,700 to 7,800
                                        cells each, the power multiplier, butterflies
                                        and delay-line registers
-chest            15,000   35,874       reference generator (Barrett reductions,
-                                       phase and table products) at about 19,600,
+chest            15,000   41,112       reference generator (Barrett reductions,
+                                       phase and table products) at about 24,800,
                                        refit, sequencer, rotator B, lanes, control
-Total            123,000  296,694      four partitions and the top
+Total            123,000  301,932      four partitions and the top
 ================ ======== ============ ===========================================
 
 The multipliers are Booth-recoded and pipelined over two cycles to meet
