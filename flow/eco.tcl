@@ -29,6 +29,9 @@ proc net_pins {block} {
       continue
     }
     set members {}
+    foreach bterm [$net getBTerms] {
+      lappend members [list port [$bterm getName]]
+    }
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       lappend members [list [$inst getName] [[$iterm getMTerm] getName] \
@@ -68,7 +71,8 @@ detailed_placement
 global_connect
 
 # A net whose pins changed, moved or were resized loses its wires, so the
-# router takes it again. The others keep theirs.
+# router takes it again. The others keep theirs. Ports count as pins,
+# because a port buffer can leave the old net without its port.
 set touched 0
 dict for {name members} [net_pins $block] {
   if {[dict exists $routed_pins $name] && [dict get $routed_pins $name] eq $members} {
