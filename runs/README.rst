@@ -23,13 +23,25 @@ Run   Commit     Level            Stage reached   WNS (ps)  TNS (ps) Hold   Over
 02    246c588    chest            detail place    +22.3     0        --     0 (trial) --    --
 03    ad6e2c6    chest_partition  detail place    +26.5     0        --     --        --    --
 03    ad6e2c6    chest            detail place    +22.9     0        --     --        --    --
+04a   f97d4a7    chest_partition  final           -35.6     -439.5   -3.0   0         0     --
+04b   f97d4a7    chest_partition  ECO, final      +10.1     0        +6.1   0         0     8,280
+04c   0919ad6    chest_partition  sign-off        +3.9      0        +6.0   0         0     8,288
+04c   0919ad6    chest            RUNTOP
 ===== ========== ================ =============== ========= ======== ====== ========= ===== ==========
 
 Run 03 repeats run 02 with the signal layers set in the floorplan (M2 to
 M5 in the partition, M2 to M7 at the top), which the floorplan check asks
 for. It gave a placed utilization of 44.2% for the partition and SLVT
-shares of 0.0% (5 cells) and 1.6%. The pictures in ``pictures/`` are from
-run 03.
+shares of 0.0% (5 cells) and 1.6%. The placed pictures in ``pictures/``
+are from run 03, the routed ones from run 04.
+
+Run 04 takes both levels to GDS. From run 04 on, slack is sign-off's with
+extracted parasitics, hold is at the fast corner, overflow is that of
+global routing, DRC is the count of detailed-route violations, and area is
+the routed standard-cell area with taps. Rows 04a and 04b are the
+partition before and after its first ECO, with the final stage's own
+timing. Row 04c gives sign-off's figures for the levels that went through
+the whole sign-off run.
 
 Records:
 
@@ -37,3 +49,7 @@ Records:
   SLVT share, grid connectivity and cell counts.
 * ``02_vt_and_grid.rst``: threshold mix, grid fix, ``scan_en`` tree and
   global-route slack.
+* ``03_scan_and_clock_trials.rst``: first scan stitch and clock tree trials.
+* ``04_first_full_pass.rst``: both levels to GDS, the routed-database ECO,
+  the top's tree against the partitions, whole sign-off runs and flat
+  timing. Report excerpts are in ``04_reports/``.
