@@ -111,9 +111,10 @@ below.
 ================== ========== ========== =========== ==========================
 Stage              Setup (ps) Hold (ps)  Parasitics  Note
 ================== ========== ========== =========== ==========================
-detail place       +26.9      --         placement   ideal clocks
+detail place       +21.7      --         placement   ideal clocks
 clock tree         +4.6       +5.2       placement   1,245 hold buffers
 global route       +5.6       +6.0       global      after repair
+detailed route     +5.6       -0.3       extracted   1 violation left, 31 min
 ================== ========== ========== =========== ==========================
 
 The first trial of the top's tree hung the partitions' clock buffers on
@@ -131,6 +132,80 @@ slow        411.7            427.9            +16.2
 fast        243.5            271.5            +28.0
 =========== ================ ================ ============
 
+After detailed routing the top read +5.6 ps of setup and -0.3 ps of hold
+at the fast corner with extracted parasitics. Its ECO stage stopped in
+detailed routing on a broken net, ``scan_in[12]`` (DRT-0206), first with
+the ECO script of commit ``0919ad6`` and again with commit ``ea7515a``,
+which reroutes nets that lose a port. The top of run 04 is therefore the
+detailed-route database (``5_2_detail_route.odb``) taken through the final
+stage by hand, without the ECO: its ports have no buffers of their own and
+its hold misses by 0.3 ps at the fast corner. The ECO fault is not yet
+understood.
+
+On that database the clock report gives the figures below (ps, mean of
+the registers, partitions' registers counted with their own insertion
+delay).
+
+=========== ================ ================ ============
+Corner      Top registers    Partition regs.  Difference
+=========== ================ ================ ============
+slow        379.8            385.6            +5.8
+fast        225.7            248.2            +22.5
+=========== ================ ================ ============
+
 The same trial missed setup by 111 ps from the partitions' ``scan_out``
 pins to the top's ports in functional mode, against an output budget of
 40%. The functional scan budget is now 10% of the period.
+
+4 Top Sign-Off, Flat Timing and Own Checks
+==========================================
+
+The top's whole sign-off run (``runs/04_reports/signoff_top.txt``) gave
+SIGNOFF FAIL, with equiv, lvs, clocks, sdc, constrained, corners, power,
+bench, coverage and mutants passed. Its drc and record checks had not
+finished when this record was written. Its misses, each now a row of
+``signoff/pending``, are listed below.
+
+============ ==================================================================
+Check        Finding
+============ ==================================================================
+slack        hold -0.3 ps at FF on 2 endpoints into the profile SRAM
+electrical   56 pins over 320 ps (worst 0.392 ns), 60 ports without a buffer
+routing      one M5 short between ``scan_in[12]`` and ``u_partition0``
+structure    two constant ``timing_data`` bits, three unread AHB inputs
+crossings    ``hresetn_q`` feeds both the hclk stage and the clk synchronizer
+ir           the bump points of ``[power]`` lie on no M9 strap (own error)
+gatesim      the partition's assertions fire on random register contents
+levels       the partition's run is OPEN
+============ ==================================================================
+
+The short lies at (0.060, 146.879) um, where the west pin region begins on
+the top edge of ``u_partition0``. The same net stopped the top's ECO, so
+the next floorplan starts that region clear of the partition's edge.
+
+Flat timing (``scripts/flat_timing.sh``, report in ``04_flat_timing/``)
+read both final netlists with extracted parasitics, each partition copy by
+its path, in both modes at both corners. The whole design gives +5.56 ps
+of setup and -0.31 ps of hold, on the same top path as sign-off. Each
+instance's own paths give +10.15 ps and +6.04 ps, and every partition port
+meets: the worst port setup slack is +56.9 ps (``u_partition1``,
+``bc_in_data[15]``) and the worst hold slack +32.3 ps (``u_partition3``,
+``bc_out_data[19]``). This is the first flat result, from which the port
+budgets will be revised once.
+
+The project's own checks on the final databases gave the results below.
+
+=============================== ============================================
+Check                           Result
+=============================== ============================================
+``check_scan.sh``, partition    PASS, 4 chains shift 64 bits each
+``check_scan.sh``, top          PASS, 20 chains
+``check_vt.tcl``                partition 0.5%, top 0.4% SLVT, PASS
+``check_utilization.tcl``       44.86%, FAIL against 54% +/- 2 points
+``check_outline.tcl``           365.04 x 304.56 um, 1.199, channel 10.80 um,
+                                PASS
+``check_latency.sh``            broadcast 4 cycles, refit 11 cycles, PASS
+=============================== ============================================
+
+Not done in this run: the rebudget, the top's ECO, and a second whole
+sign-off run of the top.

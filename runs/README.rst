@@ -26,7 +26,7 @@ Run   Commit     Level            Stage reached   WNS (ps)  TNS (ps) Hold   Over
 04a   f97d4a7    chest_partition  final           -35.6     -439.5   -3.0   0         0     --
 04b   f97d4a7    chest_partition  ECO, final      +10.1     0        +6.1   0         0     8,280
 04c   0919ad6    chest_partition  sign-off        +3.9      0        +6.0   0         0     8,288
-04c   0919ad6    chest            RUNTOP
+04c   ea7515a    chest            sign-off        +5.6      0        -0.3   0         1     --
 ===== ========== ================ =============== ========= ======== ====== ========= ===== ==========
 
 Run 03 repeats run 02 with the signal layers set in the floorplan (M2 to
