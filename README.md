@@ -11,8 +11,9 @@ profiles, refits the timing offset and re-centres the second windowing pass. The
 ## Status
 
 The subsystem is **not signed off**. Both levels are built at full size from RTL to GDS and hand-off views
-by `make`, and `signoff run` was run in full at both levels (run 04 in `runs/`, figures from commit
-`5fbc7c7`).
+by `make`, and `signoff run` was run in full at both levels (run 04 in `runs/`, whose figures landed
+at commit `0f396ff`). `make signoff` has not yet been run end to end from a clean checkout; run 04 ran
+its stages and checks one by one.
 
 - `chest_partition`: **SIGNOFF OPEN**, 26 checks pass; open are `ir` (static drop 1.41% against 0.5%)
   and `electrical` (13 pins at SS and 27 at FF over the 320 ps slew limit, worst 0.348 ns).
