@@ -1,5 +1,5 @@
 # ============================================================================
-# chest_partition_func.sdc : partition constraints, functional mode
+# chest_partition_func_v1.sdc : partition constraints, func, budget version 1
 # ============================================================================
 
 # ---- core clock

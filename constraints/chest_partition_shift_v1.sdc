@@ -1,5 +1,5 @@
 # ============================================================================
-# chest_partition_shift.sdc : partition constraints, scan shift mode
+# chest_partition_shift_v1.sdc : partition constraints, shift, budget version 1
 # ============================================================================
 
 # ---- shift clock

@@ -20,24 +20,191 @@ sdc  = ["constraints/chest_partition_func.sdc"]
 name = "shift"
 sdc  = ["constraints/chest_partition_shift.sdc"]
 
-# ---- port budgets, version 1
-# A top register beside the partition pins launches every input and captures
-# every output, so the same figures hold for all four instances.
-[[timing.port]]
-name       = "*"
-modes      = ["func"]
-input_ns   = [0.0, 0.425]
-output_ns  = [-0.042, 0.364]
-driver     = "BUFx4_ASAP7_75t_R"
-load_ff    = 5
+# ---- port budgets, version 2
+# Each interface carries the worst top delay of the four instances in the
+# first flat timing, with its margin.
 
 [[timing.port]]
-name       = "*"
-modes      = ["shift"]
-input_pct  = [0, 40]
-output_pct = [0, 40]
-driver     = "BUFx4_ASAP7_75t_R"
-load_ff    = 5
+name      = "rst_n"
+modes     = ["func"]
+input_ns  = [0.072, 0.339]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "bc_in_*"
+modes     = ["func"]
+input_ns  = [0.014, 0.449]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "bc_out_*"
+modes     = ["func"]
+input_ns  = [0.000, 0.521]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "bc_clear"
+modes     = ["func"]
+input_ns  = [0.053, 0.351]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "bc_ue*"
+modes     = ["func"]
+input_ns  = [0.053, 0.351]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "re_valid"
+modes     = ["func"]
+input_ns  = [-0.006, 0.385]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "re_data*"
+modes     = ["func"]
+input_ns  = [-0.006, 0.385]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "re_ready"
+modes     = ["func"]
+output_ns = [-0.012, 0.167]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "est_*"
+modes     = ["func"]
+output_ns = [-0.074, 0.207]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "prof_*"
+modes     = ["func"]
+output_ns = [-0.047, 0.183]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "stat_*"
+modes     = ["func"]
+output_ns = [-0.045, 0.177]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_ns  = [0.064, 0.448]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.098, 0.414]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "rst_n"
+modes     = ["shift"]
+input_ns  = [0.073, 0.340]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "bc_in_*"
+modes     = ["shift"]
+input_ns  = [0.015, 0.450]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "bc_out_*"
+modes     = ["shift"]
+input_ns  = [0.001, 0.522]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "bc_clear"
+modes     = ["shift"]
+input_ns  = [0.054, 0.352]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "bc_ue*"
+modes     = ["shift"]
+input_ns  = [0.054, 0.352]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "re_valid"
+modes     = ["shift"]
+input_ns  = [-0.006, 0.386]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "re_data*"
+modes     = ["shift"]
+input_ns  = [-0.006, 0.386]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "re_ready"
+modes     = ["shift"]
+output_ns = [-0.013, 0.166]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "est_*"
+modes     = ["shift"]
+output_ns = [-0.021, 0.206]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "prof_*"
+modes     = ["shift"]
+output_ns = [-0.046, 0.098]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "stat_*"
+modes     = ["shift"]
+output_ns = [-0.046, 0.176]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["shift"]
+input_ns  = [0.064, 4.367]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["shift"]
+output_ns = [0.099, 4.333]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
 
 # ---- memories
 # The kit's models write by OR and drive X while disabled, and the 64x28 RAM
