@@ -22,10 +22,12 @@ set dbu [$block getDbUnitsPerMicron]
 # Outline
 # ----------------------------------------------------------------------------
 
-# Square side from the synthesized cell area, with 30% for scan, the clock
-# tree and repair, plus the macros, at 54% utilization. The side is rounded
-# up to 2.16 um, a common multiple of the site, the row pair and the M4 and
-# M5 pitches, so the mirrored copies at the top stay on the grid.
+# Square side from the synthesized cell area and the macros at 54%
+# utilization. The growth factor is the routed standard-cell area, taps
+# included, over the synthesized cell area, as measured on the first routed
+# partition (8,287.8 over 7,786.9 um2). The side is rounded up to 2.16 um, a
+# common multiple of the site, the row pair and the M4 and M5 pitches, so
+# the mirrored copies at the top stay on the grid.
 set cell_area 0.0
 set macro_area 0.0
 set cell_count 0
@@ -40,7 +42,7 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization 0.54
-set growth 1.3
+set growth 1.064
 set grid 2.16
 set side_exact [expr {sqrt(($growth * $cell_area + $macro_area) / $utilization)}]
 # The west column of two RAMs and the transform buffer sets a lower bound.
@@ -50,7 +52,7 @@ puts "Side derivation"
 puts [format "  synthesized cells  %8d" $cell_count]
 puts [format "  cell area A        %10.1f um2" $cell_area]
 puts [format "  macro area M       %10.1f um2" $macro_area]
-puts [format "  sqrt((%.1f A + M) / %.2f) = %.2f um" $growth $utilization $side_exact]
+puts [format "  sqrt((%.3f A + M) / %.2f) = %.2f um" $growth $utilization $side_exact]
 puts [format "  west column        %10.2f um" $column_height]
 puts [format "  side P             %10.2f um (next multiple of %.2f um)" $side $grid]
 
