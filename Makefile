@@ -137,15 +137,17 @@ abstract-partition: $(P)/3_6_abstract.lef $(P)/3_7_slow.lib $(P)/3_8_fast.lib
 # ----------------------------------------------------------------------------
 
 PF             := $(P)/final
+# Hold inside a partition read up to 6 ps worse in flat timing than alone.
+P_HOLD_MARGIN  := 6
 P_SPEF         := $(PF)/chest_partition.spef
 ROUTE_FILES    := flow/report.tcl scripts/clock_report.tcl
 
 $(eval $(call stage,chest_partition,3_5_scan.odb,scan_stitch.tcl,$(P)/3_4_detail_place.odb,,SCAN_CHAINS="clk {0 1 2 3}"))
-$(eval $(call stage,chest_partition,4_1_cts.odb,cts_partition.tcl,$(P)/3_5_scan.odb,$(PARTITION_SDC) scripts/clock_report.tcl,$(P_ENV)))
-$(eval $(call stage,chest_partition,5_1_global_route.odb,global_route.tcl,$(P)/4_1_cts.odb,$(PARTITION_SDC) $(ROUTE_FILES),$(P_ENV) SIGNAL_LAYERS=M2-M5 CLOCK_LAYERS=M4-M5))
+$(eval $(call stage,chest_partition,4_1_cts.odb,cts_partition.tcl,$(P)/3_5_scan.odb,$(PARTITION_SDC) scripts/clock_report.tcl,$(P_ENV) HOLD_MARGIN=$(P_HOLD_MARGIN)))
+$(eval $(call stage,chest_partition,5_1_global_route.odb,global_route.tcl,$(P)/4_1_cts.odb,$(PARTITION_SDC) $(ROUTE_FILES),$(P_ENV) HOLD_MARGIN=$(P_HOLD_MARGIN) SIGNAL_LAYERS=M2-M5 CLOCK_LAYERS=M4-M5))
 $(eval $(call stage,chest_partition,5_2_detail_route.odb,detail_route.tcl,$(P)/5_1_global_route.odb,,SIGNAL_LAYERS=M2-M5 CLOCK_LAYERS=M4-M5))
 $(eval $(call stage,chest_partition,5_2_detail_route.spef,extract.tcl,$(P)/5_2_detail_route.odb,,))
-$(eval $(call stage,chest_partition,5_3_eco.odb,eco.tcl,$(P)/5_2_detail_route.odb,$(PARTITION_SDC) $(P)/5_2_detail_route.spef flow/report.tcl,$(P_ENV) SPEF=$(P)/5_2_detail_route.spef SIGNAL_LAYERS=M2-M5 CLOCK_LAYERS=M4-M5))
+$(eval $(call stage,chest_partition,5_3_eco.odb,eco.tcl,$(P)/5_2_detail_route.odb,$(PARTITION_SDC) $(P)/5_2_detail_route.spef flow/report.tcl,$(P_ENV) HOLD_MARGIN=$(P_HOLD_MARGIN) SPEF=$(P)/5_2_detail_route.spef SIGNAL_LAYERS=M2-M5 CLOCK_LAYERS=M4-M5))
 $(eval $(call stage,chest_partition,final/chest_partition.odb,final.tcl,$(P)/5_3_eco.odb,$(PARTITION_SDC) $(ROUTE_FILES),$(P_ENV)))
 
 $(PF)/chest_partition.spef $(PF)/chest_partition.def $(PF)/chest_partition.v: $(PF)/chest_partition.odb ;
@@ -229,6 +231,9 @@ $(eval $(call stage,chest,3_4_detail_place.odb,detail_place.tcl,$(T)/3_3_repair.
 # From the clock tree on, the top is timed with the routed partition's views
 # and its tree is balanced to the insertion delay that they measured.
 TF             := $(T)/final
+# The top's SRAMs have a typical view only, and the first top missed hold
+# at an SRAM's write data by 0.3 ps, so its hold margin is larger.
+T_HOLD_MARGIN  := 10
 T_LATENCY      := $(PF)/chest_partition_slow.latency $(PF)/chest_partition_fast.latency
 T_FINAL_BLOCKS := $(PF)/chest_partition_slow.lib $(PF)/chest_partition_fast.lib $(T_LATENCY)
 T_FINAL_ENV    := SDC=$(CURDIR)/$(TOP_SDC) MACRO_LIBS="$(T_LIBS)" MACRO_LEFS="$(T_LEFS)" \
@@ -236,11 +241,11 @@ T_FINAL_ENV    := SDC=$(CURDIR)/$(TOP_SDC) MACRO_LIBS="$(T_LIBS)" MACRO_LEFS="$(
                   BLOCK_LATENCY_FILES="$(CURDIR)/$(PF)/chest_partition_slow.latency $(CURDIR)/$(PF)/chest_partition_fast.latency"
 
 $(eval $(call stage,chest,3_5_scan.odb,scan_stitch.tcl,$(T)/3_4_detail_place.odb,,SCAN_CHAINS="clk {16 17 18} hclk {19}"))
-$(eval $(call stage,chest,4_1_cts.odb,cts_top.tcl,$(T)/3_5_scan.odb,$(TOP_SDC) $(T_FINAL_BLOCKS) scripts/clock_report.tcl,$(T_FINAL_ENV)))
-$(eval $(call stage,chest,5_1_global_route.odb,global_route.tcl,$(T)/4_1_cts.odb,$(TOP_SDC) $(T_FINAL_BLOCKS) $(ROUTE_FILES),$(T_FINAL_ENV) SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7))
+$(eval $(call stage,chest,4_1_cts.odb,cts_top.tcl,$(T)/3_5_scan.odb,$(TOP_SDC) $(T_FINAL_BLOCKS) scripts/clock_report.tcl,$(T_FINAL_ENV) HOLD_MARGIN=$(T_HOLD_MARGIN)))
+$(eval $(call stage,chest,5_1_global_route.odb,global_route.tcl,$(T)/4_1_cts.odb,$(TOP_SDC) $(T_FINAL_BLOCKS) $(ROUTE_FILES),$(T_FINAL_ENV) HOLD_MARGIN=$(T_HOLD_MARGIN) SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7))
 $(eval $(call stage,chest,5_2_detail_route.odb,detail_route.tcl,$(T)/5_1_global_route.odb,,SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7))
 $(eval $(call stage,chest,5_2_detail_route.spef,extract.tcl,$(T)/5_2_detail_route.odb,,))
-$(eval $(call stage,chest,5_3_eco.odb,eco.tcl,$(T)/5_2_detail_route.odb,$(TOP_SDC) $(T_FINAL_BLOCKS) $(T)/5_2_detail_route.spef flow/report.tcl,$(T_FINAL_ENV) SPEF=$(T)/5_2_detail_route.spef SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7))
+$(eval $(call stage,chest,5_3_eco.odb,eco.tcl,$(T)/5_2_detail_route.odb,$(TOP_SDC) $(T_FINAL_BLOCKS) $(T)/5_2_detail_route.spef flow/report.tcl,$(T_FINAL_ENV) HOLD_MARGIN=$(T_HOLD_MARGIN) SPEF=$(T)/5_2_detail_route.spef SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7))
 $(eval $(call stage,chest,final/chest.odb,final.tcl,$(T)/5_3_eco.odb,$(TOP_SDC) $(T_FINAL_BLOCKS) $(ROUTE_FILES),$(T_FINAL_ENV)))
 $(eval $(call stage,chest,final/chest_shift.sdc,views.tcl,$(TF)/chest.odb,$(TF)/chest.spef constraints/chest_shift.sdc $(T_FINAL_BLOCKS),$(T_FINAL_ENV) VIEW=sdc CORNER=slow SPEF=$(CURDIR)/$(TF)/chest.spef BLOCK_LIB=$(CURDIR)/$(PF)/chest_partition_slow.lib SDC=$(CURDIR)/constraints/chest_shift.sdc))
 

@@ -502,7 +502,7 @@ report_corner_slacks
 # Slew, capacitance and fanout, without SLVT as in placement repair
 proc repair_electrical {} {
   set_dont_use *_ASAP7_75t_SL
-  repair_design
+  repair_design -slew_margin 15 -cap_margin 10
   unset_dont_use *_ASAP7_75t_SL
   set_dont_use $::env(DONT_USE_CELLS)
 }
@@ -522,16 +522,15 @@ if {[sta::worst_slack -max] >= 0} {
   report_corner_slacks
 }
 
-# Hold inside a block can read 4 to 6 ps worse in flat timing of the top
-# than in the block alone, so it is repaired with that margin.
+# Hold is repaired to the margin that the Makefile sets for each level.
 set cells_before [llength [$block getInsts]]
-repair_timing -hold -hold_margin 6
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
 # Legalization moved cells enough to cost 3 ps of the hold margin, so hold
 # is repaired once more on the legal placement.
 detailed_placement
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 6
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set hold_buffers [expr {[llength [$block getInsts]] - $cells_before}]
 
 # New buffers need their supplies

@@ -50,12 +50,6 @@ set routed_pins [net_pins $block]
 remove_fillers
 global_route -start_incremental
 
-# Ports
-# Every port gets a buffer of its own, so that no port meets logic
-# directly. Sign-off asks for it, and the port timing then stays with the
-# buffer when the logic behind it changes.
-buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
-
 # Sign-off holds every pin to a slew of 320 ps, which is tighter than the
 # library's own limits, so design repair works to it.
 set_max_transition 320 [current_design]
@@ -64,7 +58,7 @@ set_max_transition 320 [current_design]
 # the partition's worst path, so setup is repaired to a margin here.
 repair_electrical
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 6
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 puts "After repair, before legalization"
 report_corner_slacks
 detailed_placement

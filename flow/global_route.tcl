@@ -48,7 +48,7 @@ repair_timing -setup -setup_margin 5
 reroute
 
 # Hold keeps the margin of the clock tree stage, for flat timing.
-repair_timing -hold -hold_margin 6
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 reroute
 puts "After repair"
 report_corner_slacks

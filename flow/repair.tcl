@@ -15,9 +15,20 @@ estimate_parasitics -placement
 # the case is lifted while the rules are repaired, so that shift mode gets a
 # buffer tree. Setup repair alone may use SLVT.
 insert_buffer -net scan_en -buffer_cell BUFx4_ASAP7_75t_L -buffer_name scan_enable_root
+
+# Ports
+# Every port gets a buffer of its own, so that no port meets logic directly
+# and its timing stays with the buffer when the logic behind it changes.
+# buffer_ports skips inputs under case analysis, so scan_mode, where it has
+# loads, gets its buffer by hand like scan_en.
+set test_mode [[ord::get_db_block] findNet scan_mode]
+if {$test_mode ne "NULL" && [llength [$test_mode getITerms]] > 0} {
+  insert_buffer -net scan_mode -buffer_cell BUFx4_ASAP7_75t_L -buffer_name scan_mode_root
+}
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 set_dont_use *_ASAP7_75t_SL
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin 15 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 unset_dont_use *_ASAP7_75t_SL
 set_dont_use $::env(DONT_USE_CELLS)

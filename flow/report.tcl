@@ -14,9 +14,12 @@ proc report_corner_slacks {} {
 }
 
 # Slew, capacitance and fanout, without SLVT as in placement repair
+# Repair works 15% inside the Liberty limits, because the first routed
+# partition ended 9% over them at the fast corner after a repair to the
+# limit at the slow one.
 proc repair_electrical {} {
   set_dont_use *_ASAP7_75t_SL
-  repair_design
+  repair_design -slew_margin 15 -cap_margin 10
   unset_dont_use *_ASAP7_75t_SL
   set_dont_use $::env(DONT_USE_CELLS)
 }
