@@ -161,8 +161,12 @@ foreach ports $south_groups {
 }
 
 # West edge, at the mouth of the channel between the west partitions
+# The region stays 0.48 um clear of both partitions, because a pin on the
+# partition's edge shorted to its supply straps when routed up to M5.
 set west_ports [get_ports {hclk hresetn ahb_* scan_*}]
-set_io_pin_constraint -pin_names $west_ports -region left:$side-$north
+set clearance 0.48
+set_io_pin_constraint -pin_names $west_ports \
+  -region left:[expr {$side + $clearance}]-[expr {$north - $clearance}]
 
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 1 -min_distance_in_tracks
 

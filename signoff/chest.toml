@@ -88,10 +88,12 @@ scheme = "reset"
 from   = ["rst_n"]
 reason = "the core reset pin feeds only the two-flop synchronizers in clk and hclk"
 
+# hresetn is synchronous to hclk and has an input delay there, so it is not
+# named here. Its hclk register is the source of the crossing into clk.
 [[crossing]]
 scheme = "synchroniser"
-from   = ["hresetn"]
-reason = "the AHB reset reaches the core side of the crossing through a two-flop synchronizer"
+from   = ["*hresetn_q"]
+reason = "the AHB reset, registered in hclk, reaches the core domain through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -112,6 +114,22 @@ reason = "address, control and write data are held stable from the request until
 scheme = "qualified"
 from   = ["*u_crossing*response_*"]
 reason = "read data and error are held stable under the acknowledge, and the AHB side takes them on the synchronized acknowledge"
+
+# ---- structure
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_haddr[0]", "ahb_haddr[1]"]
+reason = "registers are 32-bit words and bits 1:0 of the address are ignored (chest Interface Specification, section 7.1)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "a transfer is taken on ahb_htrans[1] alone, so NONSEQ and SEQ are served alike and IDLE and BUSY alike (chest Interface Specification, section 8.1)"
+
+[[allow]]
+what   = "constant_output"
+names  = ["timing_data[16]", "timing_data[17]"]
+reason = "bits 17:16 of the timing report word are reserved and always zero (chest Interface Specification, section 4.3)"
 
 # ---- scan
 [[inserted]]
