@@ -59,7 +59,7 @@ ORFS           = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) --no-print-dire
 
 .PHONY: all synth-partition place-partition abstract-partition ci-partition \
         route-partition views-partition synth-top place-top route-top views-top \
-        signoff clean-flow FORCE
+        views signoff clean-flow FORCE
 all: views-partition views-top
 
 # ----------------------------------------------------------------------------
@@ -268,6 +268,28 @@ synth-top: $(T)/1_synth.v
 place-top: $(T)/3_4_detail_place.odb
 route-top: $(TF)/chest.odb
 views-top: $(TF)/chest_shift.sdc $(TF)/chest.gds $(TF)/chest.png
+
+# ----------------------------------------------------------------------------
+# Hand-off set
+# ----------------------------------------------------------------------------
+
+# The delivered files are gathered in one folder and read back from there.
+# The partition DEF goes along because the LEF's size is checked against
+# its die.
+VIEWS          := build/views
+VIEW_FILES     := $(TF)/chest.gds $(PF)/chest_partition.lef \
+                  $(foreach corner,slow typical fast,$(PF)/chest_partition_$(corner).lib) \
+                  $(PF)/chest_partition.v $(TF)/chest.v $(P_SPEF) $(TF)/chest.spef \
+                  $(PF)/chest_partition_func.sdc $(PF)/chest_partition_shift.sdc \
+                  $(TF)/chest_func.sdc $(TF)/chest_shift.sdc $(PF)/chest_partition.def
+
+views: views-partition views-top
+	@rm -rf $(VIEWS)
+	@mkdir -p $(VIEWS)/constraints
+	@cp $(VIEW_FILES) $(VIEWS)/
+	@cp constraints/*.sdc $(VIEWS)/constraints/
+	@echo "== views"
+	@FLOW_HOME=$(FLOW_HOME) scripts/check_views.sh $(VIEWS)
 
 # ----------------------------------------------------------------------------
 # Sign-off

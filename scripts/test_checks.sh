@@ -3,8 +3,8 @@
 # test_checks.sh : target checks against their good and bad cases
 # ============================================================================
 
-# Usage: scripts/test_checks.sh. The case databases are written into
-# CHECKS_WORK, build/checks by default.
+# Usage: scripts/test_checks.sh. The case databases and view sets are
+# written into CHECKS_WORK, build/checks by default.
 
 set -uo pipefail
 
@@ -21,7 +21,7 @@ python=${PYTHON_EXE:-python3}
 openroad=(openroad -no_init -no_splash -exit)
 
 # Tools
-for tool in openroad verilator "$python"; do
+for tool in openroad sta verilator "$python"; do
   command -v "$tool" > /dev/null || fail "$tool not found"
 done
 [[ -n ${FLOW_HOME:-} ]] || fail "FLOW_HOME is not set"
@@ -33,10 +33,27 @@ CASES=$work "${openroad[@]}" $cases/make_cases.tcl > "$work/make_cases.log" 2>&1
   || fail "cases not written, see $work/make_cases.log"
 echo "not a database" > "$work/corrupt.odb"
 
+# View sets
+# The views check needs no built flow. make_views.tcl writes a small set
+# under the hand-off names, the repository's constraint set is added, and
+# each copy breaks one view.
+VIEWS=$work/views_good "${openroad[@]}" $cases/make_views.tcl > "$work/make_views.log" 2>&1 \
+  || fail "view set not written, see $work/make_views.log"
+mkdir -p "$work/views_good/constraints"
+cp constraints/*.sdc "$work/views_good/constraints/"
+for broken in pin_outside sourced_sdc unknown_port missing_lib; do
+  cp -r "$work/views_good" "$work/views_$broken"
+done
+awk '/^  PIN clk$/ {inside = 1} inside && $1 == "RECT" {$2 += 20; $4 += 20} /^  END clk$/ {inside = 0} {print}' \
+  "$work/views_good/chest_partition.lef" > "$work/views_pin_outside/chest_partition.lef"
+sed -i '1i source /opt/signoff/sdc.tcl' "$work/views_sourced_sdc/chest_partition_func.sdc"
+echo 'set_false_path -from [get_ports {d_in[2]}]' >> "$work/views_unknown_port/chest_func.sdc"
+rm "$work/views_missing_lib/chest_partition_fast.lib"
+
 # Each row gives the check, its input and the verdict expected, which is
 # PASS or the start of the FAIL line. An input of - leaves DATABASE unset.
 # The latency check builds and runs the bench of the design itself, which
-# takes about a minute.
+# takes about a minute, and each full run of the views check about 25 s.
 expectations=(
   "check_vt.tcl          vt_good.odb             PASS"
   "check_vt.tcl          vt_slvt40.odb           FAIL: SLVT share 40.0% above 32.0%"
@@ -67,6 +84,11 @@ expectations=(
   "check_latency.py      missing.log             FAIL: cannot read"
   "check_latency.sh      design.json             PASS"
   "check_latency.sh      missing.json            FAIL: no"
+  "check_views.sh        views_good              PASS"
+  "check_views.sh        views_pin_outside       FAIL: chest_partition.lef"
+  "check_views.sh        views_sourced_sdc       FAIL: chest_partition_func.sdc"
+  "check_views.sh        views_unknown_port      FAIL: chest_func.sdc"
+  "check_views.sh        views_missing_lib       FAIL: missing or empty in"
 )
 
 # Runs
@@ -85,9 +107,12 @@ for row in "${expectations[@]}"; do
     *.py)
       "$python" scripts/$script $cases/$input > "$log" 2>&1
       ;;
-    *.sh)
+    check_latency.sh)
       [[ $input == design.json ]] && design=$repo/design.json || design=$work/$input
       LATENCY_WORK=$work/latency scripts/$script "$design" > "$log" 2>&1
+      ;;
+    check_views.sh)
+      VIEWS_WORK=$work/${input}_check scripts/$script "$work/$input" > "$log" 2>&1
       ;;
   esac
   status=$?
