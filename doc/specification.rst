@@ -219,12 +219,17 @@ runs both clocks at 100 MHz.
 7.1 Partition
 -------------
 
-The partition is square. Scan replacement adds about 11% to the synthesized
-cell area, and the clock tree, hold buffers and repair add 8 to 24%, so the
-side is derived from 1.3 times the synthesized cell area plus the macro area
-of 1,390 um2, at 54% utilization:
+The partition is square. Its side is derived from the synthesized cell
+area ``A`` grown by the factor that the first routed partition measured,
+plus the macro area of 1,390 um2, at 54% utilization:
 
-    P = sqrt((1.3 A + 1390 um2) / 0.54)
+    P = sqrt((1.064 A + 1390 um2) / 0.54)
+
+The growth factor is the routed standard-cell area with taps (8,287.8 um2)
+over the synthesized cell area (7,786.9 um2) of run 04. Scan replacement,
+the clock tree, hold buffers and repair are in it. An earlier estimate of
+1.3 left that run at 44.86%. The routed utilization, taps counted and
+fill and decap cells left out, must lie within 2 points of 54%.
 
 The flow computes P from the netlist and prints the derivation. The macros
 stand along the west edge and the north and south ends with their pins
@@ -264,7 +269,9 @@ through a plain channel.
 
 Signals use M1 to M5 in the partitions and M1 to M7 at the top. The
 partitions' supply pins are their M5 straps, and the top joins them from
-its M8 and M9 grid by via stacks. The static IR-drop limit of 2.5% per rail
+its M8 and M9 grid by via stacks. The straps stand on a 5.4 um pitch, and
+on a 1.08 um pitch over the macro columns, so that every M4 supply bar of a
+macro is fed at least every 1.08 um along its length. The static IR-drop limit of 2.5% per rail
 is shared as 0.5% inside a partition and 2.0% at the top, since the two
 drops add. With 75 to 240 mW of logic and about 38 mW of SRAM power on about
 0.05 mm2 the density is 2 to 5 W/mm2, so the top grid is fed at bump sites
@@ -305,10 +312,11 @@ which is 81,000 cells for the partition and 45,000 for the top.
 8.2 Outline From the Counts
 ---------------------------
 
-The synthesized cell area of the partition is 7,787 um2, so its side is
-``sqrt((1.3 x 7787 + 1390) / 0.54) = 146.0 um``, rounded up to 146.88 um on
-the 2.16 um grid. The die is then 365.04 um by 304.56 um (2.4 P + 12 and
-2 P + c, with c rounded to 10.80 um), a ratio of 1.199, and the strip is
-71.28 um wide. The ports then lie within about 55 um of the die's horizontal
-center line rather than 40 um, because the partition is larger than
-planned.
+The synthesized cell area of the partition is 7,766 um2 in the netlist of
+run 05, so its side is ``sqrt((1.064 x 7766 + 1390) / 0.54) = 133.7 um``,
+rounded up to 133.92 um on the 2.16 um grid (17,935 um2, within the
+specification's 18,300 um2). The die is then 334.80 um by 278.64 um
+(2.4 P + 12 and 2 P + c, with c rounded to 10.80 um), 93,289 um2 against
+the specification's 94,800 um2, a ratio of 1.202, and the strip is 66.96 um
+wide. The placed top of run 05 holds its 5,663 um2 of cells with taps in
+the strip and channels at 31% of the free area.
