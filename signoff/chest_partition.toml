@@ -24,6 +24,13 @@ sdc  = ["constraints/chest_partition_shift.sdc"]
 # Each interface carries the worst top delay of the four instances in the
 # first flat timing, with its margin.
 
+# clock input
+[[timing.port]]
+name      = "clk"
+modes     = ["func", "shift"]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
 [[timing.port]]
 name      = "rst_n"
 modes     = ["func"]
