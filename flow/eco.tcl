@@ -50,6 +50,52 @@ set routed_pins [net_pins $block]
 remove_fillers
 global_route -start_incremental
 
+# Scan ports
+# The scan stitch joins scan_in ports to the first flip-flop of each chain
+# after placement has buffered the ports, which left three partition ports
+# meeting logic directly. Each port that drives anything but one buffer
+# gets a buffer of its own.
+foreach port [get_ports -quiet {scan_in* scan_out*}] {
+  set bterm [$block findBTerm [get_full_name $port]]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set cells {}
+  foreach iterm [$net getITerms] {
+    lappend cells [[[$iterm getInst] getMaster] getName]
+  }
+  if {[llength $cells] == 1 && [string match BUF* [lindex $cells 0]]} {
+    continue
+  }
+  puts "Port buffer for [$bterm getName] ([llength $cells] cells on its net)"
+  insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_L \
+    -buffer_name [string map {[ _ ] {}} [$bterm getName]]_buffer
+}
+
+# Clock leaves
+# Sign-off holds register clock pins to 60 ps of slew at the typical corner.
+# A few leaf buffers of the first routed tree reached 66 ps there (74 ps
+# at the slow corner) on clusters 16 um wide. Every leaf buffer that drives
+# a clock pin over 60 ps at the slow corner becomes a BUFx16f.
+set leaf_drivers {}
+foreach pin [get_pins -quiet -hierarchical */CLK] {
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew <= 60.0} {
+    continue
+  }
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    dict set leaf_drivers [get_full_name [get_cells -of_objects $driver]] $slew
+  }
+}
+dict for {name slew} $leaf_drivers {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [string match BUF* [[$inst getMaster] getName]]} {
+    puts [format "Clock leaf %s (%s) upsized, sink slew %.1f ps" $name [[$inst getMaster] getName] $slew]
+    replace_cell [get_cells $name] BUFx16f_ASAP7_75t_L
+  }
+}
+
 # Sign-off holds every pin to a slew of 320 ps, which is tighter than the
 # library's own limits, so design repair works to it.
 set_max_transition 320 [current_design]
