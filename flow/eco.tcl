@@ -96,6 +96,14 @@ dict for {name slew} $leaf_drivers {
   }
 }
 
+# The port budgets count from the mean clock arrival, which the new leaves
+# move, so the constraints are read again before repair. Left as first
+# read, the ECO repaired hold to 6 ps and the final read gave -4.1 ps on a
+# port path.
+if {[dict size $leaf_drivers] > 0} {
+  read_sdc $::env(SDC)
+}
+
 # Sign-off holds every pin to a slew of 320 ps, which is tighter than the
 # library's own limits, so design repair works to it.
 set_max_transition 320 [current_design]
