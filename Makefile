@@ -59,7 +59,7 @@ ORFS           = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) --no-print-dire
 
 .PHONY: all synth-partition place-partition abstract-partition ci-partition \
         route-partition views-partition synth-top place-top route-top views-top \
-        views signoff clean-flow FORCE
+        views signoff signoff-partition signoff-top clean-flow FORCE
 all: views-partition views-top
 
 # ----------------------------------------------------------------------------
@@ -148,7 +148,12 @@ $(eval $(call stage,chest_partition,5_1_global_route.odb,global_route.tcl,$(P)/4
 $(eval $(call stage,chest_partition,5_2_detail_route.odb,detail_route.tcl,$(P)/5_1_global_route.odb,,SIGNAL_LAYERS=M2-M5 CLOCK_LAYERS=M4-M5))
 $(eval $(call stage,chest_partition,5_2_detail_route.spef,extract.tcl,$(P)/5_2_detail_route.odb,,))
 $(eval $(call stage,chest_partition,5_3_eco.odb,eco.tcl,$(P)/5_2_detail_route.odb,$(PARTITION_SDC) $(P)/5_2_detail_route.spef flow/report.tcl,$(P_ENV) HOLD_MARGIN=$(P_HOLD_MARGIN) SPEF=$(P)/5_2_detail_route.spef SIGNAL_LAYERS=M2-M5 CLOCK_LAYERS=M4-M5))
-$(eval $(call stage,chest_partition,final/chest_partition.odb,final.tcl,$(P)/5_3_eco.odb,$(PARTITION_SDC) $(ROUTE_FILES),$(P_ENV)))
+# A second round reads the first round's own extraction. The first round
+# moved the mean clock arrival that the port budgets count from, and the
+# final read found a port hold miss that the first round had not seen.
+$(eval $(call stage,chest_partition,5_3_eco.spef,extract.tcl,$(P)/5_3_eco.odb,,))
+$(eval $(call stage,chest_partition,5_4_eco.odb,eco.tcl,$(P)/5_3_eco.odb,$(PARTITION_SDC) $(P)/5_3_eco.spef flow/report.tcl,$(P_ENV) HOLD_MARGIN=$(P_HOLD_MARGIN) SPEF=$(P)/5_3_eco.spef SIGNAL_LAYERS=M2-M5 CLOCK_LAYERS=M4-M5))
+$(eval $(call stage,chest_partition,final/chest_partition.odb,final.tcl,$(P)/5_4_eco.odb,$(PARTITION_SDC) $(ROUTE_FILES),$(P_ENV)))
 
 $(PF)/chest_partition.spef $(PF)/chest_partition.def $(PF)/chest_partition.v: $(PF)/chest_partition.odb ;
 
@@ -296,29 +301,44 @@ views: views-partition views-top
 # ----------------------------------------------------------------------------
 
 # The command judges each level, and the project's own scripts cover what it
-# does not measure. Every step runs whatever an earlier one gave, and the
-# target fails if any step failed. Only SIGNOFF PASS at both levels and a
-# pass of every script is a sign-off.
+# does not measure. Every step runs whatever an earlier one gave, and a step
+# that fails is written to its level's status file. Only SIGNOFF PASS at
+# both levels and a pass of every script is a sign-off. The partition's
+# steps need only the partition, so with make -j2 they run while the top is
+# built.
 REPORTS        := build/reports
+SIGNOFF_JOBS   ?= $(THREADS)
 
-signoff: views-partition views-top
+define signoff_steps
 	@mkdir -p $(REPORTS)
 	@failed=""; \
 	run() { name=$$1; shift; echo "== $$name"; \
 	  if "$$@" > $(REPORTS)/$$name.log 2>&1; then tail -n 3 $(REPORTS)/$$name.log; \
 	  else tail -n 20 $(REPORTS)/$$name.log; failed="$$failed $$name"; fi; }; \
-	run signoff_partition signoff run signoff/chest_partition.toml -j $(THREADS) --record; \
-	run signoff_top signoff run signoff/chest.toml -j $(THREADS) --record; \
+	$(1) \
+	echo "$$failed" > $(REPORTS)/$(2).failed
+endef
+
+signoff-partition: views-partition
+	$(call signoff_steps, \
+	run signoff_partition signoff run signoff/chest_partition.toml -j $(SIGNOFF_JOBS) --record; \
 	run scan_partition scripts/check_scan.sh chest_partition $(PF)/chest_partition.odb; \
+	run vt_partition env DATABASE=$(PF)/chest_partition.odb $(OPENROAD) scripts/check_vt.tcl; \
+	run utilization env DATABASE=$(PF)/chest_partition.odb $(OPENROAD) scripts/check_utilization.tcl;,partition)
+
+signoff-top: views-top
+	$(call signoff_steps, \
+	run signoff_top signoff run signoff/chest.toml -j $(SIGNOFF_JOBS) --record; \
 	run scan_top scripts/check_scan.sh chest $(TF)/chest.odb $(PF)/chest_partition.odb; \
 	run xprop scripts/check_xprop.sh; \
-	run vt_partition env DATABASE=$(PF)/chest_partition.odb $(OPENROAD) scripts/check_vt.tcl; \
 	run vt_top env DATABASE=$(TF)/chest.odb $(OPENROAD) scripts/check_vt.tcl; \
-	run utilization env DATABASE=$(PF)/chest_partition.odb $(OPENROAD) scripts/check_utilization.tcl; \
 	run outline env DATABASE=$(TF)/chest.odb $(OPENROAD) scripts/check_outline.tcl; \
 	run latency scripts/check_latency.sh; \
-	run flat_timing scripts/flat_timing.sh $(REPORTS)/flat_timing; \
-	if [[ -n "$$failed" ]]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	run flat_timing scripts/flat_timing.sh $(REPORTS)/flat_timing;,top)
+
+signoff: signoff-partition signoff-top
+	@failed="$$(cat $(REPORTS)/partition.failed $(REPORTS)/top.failed | tr -s ' \n' ' ')"; \
+	if [[ -n "$${failed// /}" ]]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
 clean-flow:
