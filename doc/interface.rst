@@ -51,8 +51,9 @@ rst_n    clk     Asserted and released asynchronously at the pin. Two plain
                  flip-flops in ``clk`` and two in ``hclk`` synchronize both
                  edges; logic and port gates use only their outputs.
 hresetn  hclk    Released synchronously to ``hclk`` by the bus fabric. The AHB
-                 slave uses it directly as a synchronous reset. Two plain
-                 flip-flops in ``clk`` carry it to the core side of the crossing.
+                 slave uses it directly as a synchronous reset. One ``hclk``
+                 register and then two plain flip-flops in ``clk`` carry it to
+                 the core side of the crossing.
 ======== ======= ================================================================
 
 The core reset reaches the four partitions through equal register stages,
