@@ -1,15 +1,15 @@
 name,figure,value
 chest_partition,bench_subband_cycles,640
 chest_partition,bench_symbol_cycles,34293
-chest_partition,cell_area_um2,8204.53
-chest_partition,core_area_um2,21573.7
-chest_partition,die_area_um2,21573.7
+chest_partition,cell_area_um2,8187.57
+chest_partition,core_area_um2,17934.6
+chest_partition,die_area_um2,17934.6
 chest_partition,excepted_endpoints,0
 chest_partition,exceptions,4
-chest_partition,hold_slack_ns,0.006035
+chest_partition,hold_slack_ns,0.005825
 chest_partition,period_ns,0.8138
-chest_partition,power_mw,53.377
-chest_partition,setup_slack_ns,0.003862
-chest_partition,synth_cells,65205
+chest_partition,power_mw,53.2262
+chest_partition,setup_slack_ns,0.011291
+chest_partition,synth_cells,65026
 chest_partition,timed_endpoints,18572
-chest_partition,wire_length_um,313438
+chest_partition,wire_length_um,315769
