@@ -7,74 +7,156 @@
 chest Integration Notes
 =========================
 
-1 Deliverables
-==============
+1 Outline and Pins
+==================
 
-The Makefile builds the views that chip integration takes. Each is written
-under ``build/`` from the committed sources, and none is committed. The
-table below lists them and the stage that writes them.
+``chest`` is a hard macro of 334.80 x 278.64 um with its long side south, built
+from four copies of the hardened partition ``chest_partition``
+(133.92 um square) and a strip of top logic between them. Every pin is on
+M4 (west edge) or M5 (south edge), and the routing inside uses
+M1 to M7. The SoC may route over the subsystem on M8 and above only where
+the subsystem's own M8 and M9 grid leaves tracks free.
 
-=========================== ===============================================
-View                        Written by
-=========================== ===============================================
-subsystem GDS               routing and fill of ``chest`` (not built yet)
-partition LEF abstract      ``make abstract-partition``
-partition Liberty, per      ``make abstract-partition``, one corner for
-corner                      each session
-netlists of both levels     ``make place-partition``, ``make place-top``
-SPEF of both levels         extraction after routing (not built yet)
-SDC of both levels          ``constraints/``, by mode
-=========================== ===============================================
+The pins stand on two edges.
 
-The README states which of these exist at the commit that it describes.
+========= ================================================================== =====
+Edge      Ports                                                               Pins
+========= ================================================================== =====
+south     ``clk``, ``rst_n``, the four RE and estimate lanes, timing report    303
+west      ``hclk``, ``hresetn``, AHB-Lite slave, scan ports, ``scan_en``,      134
+          ``scan_mode``
+========= ================================================================== =====
 
-2 Pins
-======
+The south pins lie under the strip of top logic in lane order from west to
+east: lane 0, lane 1, then ``clk``, ``rst_n`` and the timing report, then
+lane 2 and lane 3. Within a lane, ``re_valid``, ``re_ready`` and
+``est_valid`` come first and the bits of ``re_data`` and ``est_data``
+alternate after them. The front end and the equalizer should place their
+lane ends in the same order, so that no lane crosses another. The west pins
+lie at the mouth of the channel between the two west partitions, at least
+0.48 um from either partition.
 
-2.1 South Edge
---------------
-
-The south pins lie under the strip of top logic, in the lane order of the
-uplink bus from west to east: lane 0, lane 1, then ``clk``, ``rst_n`` and
-the timing report, then lane 2 and lane 3. Within a lane, the bits of
-``re_data`` and ``est_data`` alternate, with ``re_valid``, ``re_ready`` and
-``est_valid`` at the lane's west end. The front end and the equalizer should
-place their lane ends in the same order, so that no lane crosses another.
-
-2.2 West Edge
--------------
-
-``hclk``, ``hresetn``, the AHB-Lite signals and the scan ports lie on the
-west edge at the mouth of the channel between the two west partitions.
-
-3 Clocks and Resets
-===================
+2 Clocks
+========
 
 ``clk`` and ``hclk`` must come from sources that the SoC treats as
-asynchronous. ``rst_n`` may be asserted and released at any time. The
-subsystem synchronizes both of its edges, so its effect starts two ``clk``
-edges after it falls. ``hresetn`` must be released synchronously to
-``hclk``, as the bus fabric does for AHB-Lite. Each reset can be asserted
-alone (interface specification, section 8.3).
+asynchronous. Each enters at its pin and is balanced inside the subsystem,
+so the SoC sees one clock pin with the insertion delay below, measured from
+the pin to the registers on the final layout (run 05). The SoC's tree
+should arrive at the pin early by this delay where it must align the
+subsystem's registers with its own.
 
-4 Port Timing
+========= ======= ============= ============= ============= ================
+Clock     Corner  Minimum (ps)  Mean (ps)     Maximum (ps)  Sinks
+========= ======= ============= ============= ============= ================
+clk       slow    328.3         354.1         378.5         5,864 top registers
+clk       slow    350.7         366.2         407.6         partitions' registers
+clk       fast    198.4         212.6         235.4         5,864 top registers
+clk       fast    225.4         237.2         268.8         partitions' registers
+hclk      slow    75.5          77.3          78.6          94 registers
+hclk      fast    42.9          44.8          46.2          94 registers
+========= ======= ============= ============= ============= ================
+
+The partitions' registers are counted with the insertion delay that their
+own views give (216.7 ps mean at SS and 139.0 ps at FF from the partition's
+clock pin), and the top's tree is balanced to it. The flow times the top at
+the slow and fast corners only, so no typical figure is given. In run 05
+the top's registers arrive 12.1 ps (SS) and 24.6 ps (FF) before the
+partitions' registers, after the ECO upsized one trunk buffer.
+
+3 Port Timing
 =============
 
-The budgets at the top ports are those of the specification: RE ingress
-45% of the core period in both directions, estimate egress 50%, timing
-report 40%, and AHB 40% of the ``hclk`` period. Every port is registered in
-the subsystem, so the neighbours own the rest of each cycle.
+Every data port meets a register inside the subsystem through one buffer,
+so the neighbours own the rest of each cycle. The budgets below count from
+the mean clock arrival at the subsystem's registers. They are the
+constraints of ``chest_func.sdc`` and ``chest_shift.sdc``, which are
+delivered with every value resolved.
 
-5 Power
+==================================== ===== ==== ============ =========
+Ports                                Clock Dir  Max delay    Min delay
+==================================== ===== ==== ============ =========
+``re_valid``, ``re_data``            clk   in   45% (366 ps) 0
+``re_ready``                         clk   out  45% (366 ps) 0
+``est_valid``, ``est_data``          clk   out  50% (407 ps) 0
+``timing_valid``, ``timing_data``    clk   out  40% (326 ps) 0
+``hresetn``, AHB inputs              hclk  in   40% (814 ps) 0
+AHB outputs                          hclk  out  40% (814 ps) 0
+``scan_in``, ``scan_out`` 0 to 18    clk   both 10% (81 ps)  0
+``scan_in[19]``, ``scan_out[19]``    hclk  both 10% (203 ps) 0
+every port in mode shift             both  both 40% of 10 ns 0
+==================================== ===== ==== ============ =========
+
+Each input is modelled as driven by a BUFx4 cell and each output as
+loading 5 fF. ``rst_n`` is asserted asynchronously and is bounded to one
+core period with no hold check. In functional mode ``scan_en`` and
+``scan_mode`` must be held at 0.
+
+4 Resets
+========
+
+``rst_n`` may be asserted and released at any time. Two flip-flops in
+``clk`` and two in ``hclk`` synchronize both of its edges, so the core
+leaves reset two ``clk`` edges after the pin rises, and the four partitions
+leave reset in the same cycle. ``hresetn`` must be released synchronously
+to ``hclk``, as the bus fabric does for AHB-Lite. The AHB slave uses it
+directly, and one ``hclk`` register and two ``clk`` flip-flops carry it to
+the core side of the crossing. Either reset can be asserted alone, with the
+behaviour given in the interface specification, section 8.3. A data output
+carries an unknown value until its valid is first asserted after reset.
+
+5 Scan
+======
+
+The subsystem has 20 scan chains, shifted at 100 MHz with
+``scan_en`` and ``scan_mode`` at 1. The chains are listed below, with their
+lengths on the final layout (run 05).
+
+========== ======= ======================================== ============
+Chains     Clock   Registers                                Length
+========== ======= ======================================== ============
+0 to 15    clk     four in each partition                   1,115 each
+16         clk     top                                      1,952
+17, 18     clk     top                                      1,953 each
+19         hclk    top, AHB side                            90
+========== ======= ======================================== ============
+
+The ten plain flip-flops of the top are the stages of the reset and
+crossing synchronizers, which stay off the chains.
+
+Each chain starts and ends at a top-level pin. Scan flip-flops have only an
+inverting output, so a chain inverts at every stage that is not followed by
+an inversion in the netlist; the shift simulation of every chain on the
+final netlists gives the expected pattern at each output. No chain ends on
+a synchronizer stage.
+
+6 Power
 =======
 
-The top supply grid is on M8 and M9. It is to be fed at bump sites on a
-40 um pitch for each rail, each bump as source points on the M9 straps under
-its pad. The static IR-drop budget inside the subsystem is 2.5% per rail:
-0.5% inside each partition and 2.0% at the top. The SoC grid above the bumps
-is not part of this budget.
+VDD and VSS are on the subsystem's M8 and M9 grid: straps of 1.6 um on a
+10.8 um pitch for each rail, M9 vertical and M8 horizontal, reaching every
+partition's M5 straps through via stacks. The SoC feeds the grid from bumps
+on a 40 um pitch for each rail, the two rails offset by half a pitch in
+both directions, each bump over a 16 um pad that meets the M9 straps of its
+net beneath it. The bump points used for the sign-off analysis are listed
+under ``[power]`` in the top's sign-off configuration and are generated from
+the built grid by ``scripts/bump_points.tcl``.
 
-6 Firmware
+The static IR-drop limit of 2.5% per rail is shared as 0.5% inside each
+partition and 2.0% at the top. The figures below are from the workload
+power at the typical corner (run 05). They rest on the SRAMs' estimated
+power and typical-only views, so they are estimates.
+
+================ ========== ============= ============
+Level            Limit      VDD drop      VSS drop
+================ ========== ============= ============
+chest_partition  0.5%       0.99% (miss)  1.14% (miss)
+chest            2.0%       3.87% (miss)  4.68% (miss)
+================ ========== ============= ============
+
+The SoC grid above the bumps is not part of this budget.
+
+7 Firmware
 ==========
 
 A symbol is run as follows.
@@ -91,15 +173,49 @@ Writes to ``CTRL`` and the UE registers end with ERROR while a symbol runs.
 UEs below six PRBs use table sequences (interface specification, section
 6.2).
 
-7 Test
-======
+8 Views
+=======
 
-Scan shift runs at 100 MHz with ``scan_en`` and ``scan_mode`` at 1. Chains
-0 to 15 pass through the partitions, chains 16 to 18 hold the top's ``clk``
-registers and chain 19 its ``hclk`` registers. Chains are stitched in
-placement order after detailed placement, and every chain ends on a scan
-flip-flop, never on a synchronizer stage.
+``make views`` gathers the delivered views in ``build/views`` and reads each
+back with ``scripts/check_views.sh``, which passed on the views of run 05.
+They are listed below.
 
-In functional mode the scan pins must meet only the chip's test
-multiplexers beside the pins. Their input and output delays are 10% of the
-clock period in that mode and 40% of the 10 ns shift period in shift mode.
+==================================== ============================================================
+View                                 Contents
+==================================== ============================================================
+``chest.gds``                        the subsystem, partitions and SRAM stubs merged
+``chest_partition.lef``              partition abstract, pins and supply pins inside the outline
+``chest_partition_slow.lib``         partition timing views, one corner a session, without
+``chest_partition_typical.lib``      the driving cell
+``chest_partition_fast.lib``
+``chest.v``, ``chest_partition.v``   netlists of both levels
+``chest.spef``                       parasitics of both levels; the kit's extraction rules hold
+``chest_partition.spef``             one RC corner, which every timing corner uses
+``chest_func.sdc``                   constraints of both levels and modes, written with every
+``chest_shift.sdc``                  value resolved
+``chest_partition_func.sdc``
+``chest_partition_shift.sdc``
+``constraints/``                     the constraint set as written, with partition budget
+                                     versions 1 (``_v1``) and 2
+==================================== ============================================================
+
+Figures that rest on the SRAMs' typical-only timing views (paths into and
+out of the SRAM macros) are estimates.
+
+9 Open Items
+============
+
+The subsystem is not signed off. The items below are open in run 05, each
+with its figure and cause in the pending list of the sign-off
+configuration.
+
+* Top setup: -82.1 ps on 28 endpoints of the reference rotator, because
+  the top had one ECO round where the partition needed two.
+* Static IR drop: 0.99% and 1.14% in the partition against 0.5%, and 3.87%
+  and 4.68% at the top against 2.0%. The bump arrangement of section 6 may
+  change with the fix.
+* Partition clock-pin slew: two pins at 63.1 ps at the typical corner
+  against 60 ps.
+
+The timing, power and IR figures that involve the SRAM macros rest on
+their typical-only views and estimated power, so they are estimates.

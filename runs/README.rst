@@ -27,6 +27,9 @@ Run   Commit     Level            Stage reached   WNS (ps)  TNS (ps) Hold   Over
 04b   f97d4a7    chest_partition  ECO, final      +10.1     0        +6.1   0         0     8,280
 04c   0919ad6    chest_partition  sign-off        +3.9      0        +6.0   0         0     8,288
 04c   ea7515a    chest            sign-off        +5.6      0        -0.3   0         1     --
+05a   f8ee036    chest_partition  sign-off        +9.0      0        +5.8   0         0     8,187
+05b   365b699    chest_partition  sign-off        +11.3     0        +5.8   0         0     8,188
+05b   365b699    chest            sign-off        -82.1     -1660.9  +10.0  0         0     5,782
 ===== ========== ================ =============== ========= ======== ====== ========= ===== ==========
 
 Run 03 repeats run 02 with the signal layers set in the floorplan (M2 to
@@ -41,7 +44,9 @@ global routing, DRC is the count of detailed-route violations, and area is
 the routed standard-cell area with taps. Rows 04a and 04b are the
 partition before and after its first ECO, with the final stage's own
 timing. Row 04c gives sign-off's figures for the levels that went through
-the whole sign-off run.
+the whole sign-off run. Row 05a is the partition's first whole sign-off
+run of run 05, after one ECO round, and rows 05b the sign-off runs of the
+final databases.
 
 Records:
 
@@ -53,3 +58,8 @@ Records:
 * ``04_first_full_pass.rst``: both levels to GDS, the routed-database ECO,
   the top's tree against the partitions, whole sign-off runs and flat
   timing. Report excerpts are in ``04_reports/``.
+* ``05_closure.rst``: port budget version 2 (inputs and derivation in
+  ``05_budget/``), the partition outline from its routed content, the grid
+  over the macros, the second ECO round, sign-off of both levels and flat
+  timing with version 2 (``05_flat_timing/``). Report excerpts are in
+  ``05_reports/``.
