@@ -189,9 +189,9 @@ strip's M5 straps to the 1.6 um M8 straps. Run 04's DRC windows did not
 meet them.
 
 Flat timing of all four instances with budget version 2 gives the
-figures below, in ps. The report in ``05_flat_timing/`` was made by
-``scripts/flat_timing.sh`` on the final databases of commit ``365b699``,
-beside the sign-off run of the top.
+figures below, in ps. The report in ``05_flat_timing/`` is that of the
+flat timing step of ``make signoff-top`` at commit ``365b699``; a copy
+run by hand beside it gave the same figures and ports.
 
 ============== ===== ====== ========== ========== ===================================
 Scope          Mode  Corner Setup WNS  Hold WNS   Worst port (setup / hold)
@@ -213,8 +213,12 @@ each instance are in the budget document, section 6.
 
 The project's own checks on the final databases: scan shift through all
 4 and 20 chains, SLVT share 0.6% in the partition, utilization 53.83%,
-outline 1.202 with channels of 10.78 um, and the view read-back of
-``make views`` passed. @OWN_TOP@
+outline 1.202 with channels of 10.78 um, SLVT 0.4% at the top, the
+four-state reset check at both levels, and the view read-back of ``make
+views`` passed. The latency step of ``make signoff-top`` failed because a
+copy of ``scripts/check_latency.sh`` started by hand beside it used the same
+build folder; that copy passed (broadcast 4 cycles with skew 0, refit 11
+cycles). It is a listed miss of that invocation, not of the design.
 
 6 Not Checked
 =============

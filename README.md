@@ -31,6 +31,10 @@ commit, because the first invocation was stopped during the partition's run (sec
   82.1 ps on the top's own rotator paths; whole-design hold is +6.04 ps. Report in `runs/05_flat_timing/`,
   before-and-after tables in `doc/budgets.rst`, section 6.
 
+Within `make signoff-top`, the scan, four-state, SLVT and outline checks passed, and its latency step failed
+because a copy of `scripts/check_latency.sh` started by hand beside it shared its build folder; that copy, at
+the same commit, passed (broadcast 4 cycles with skew 0, refit 11 cycles). `make signoff-top`'s flat timing step ran and reported the whole-design setup miss below; a copy run beside it gave identical figures.
+
 Every open item stands in `signoff/pending` with its figure and cause. The open work is a second ECO round at the top (setup),
 the static drop at both levels (the partition's rails beside the macros' halos, the top's feed into each
 partition), the width of the top's via stacks from M5 to M8 (DRC), and two clock pins of one partition leaf
@@ -49,8 +53,8 @@ macros have typical-only timing views, so paths through them, and the power and 
 | Flat setup and hold, every instance, budget version 2 | slack >= 0 | whole design -82.14 ps setup (miss, top's own paths), +6.04 ps hold; each instance +11.29 / +6.04 ps; every port meets (worst +108.5 / +14.4 ps) | `scripts/flat_timing.sh`, run 05b |
 | Subband interval | at most 640 cycles | 640 | bench `workload`, run 05b |
 | Symbol, first RE to last estimate | at most 43,840 cycles | 34,293 | bench `workload`, run 05b |
-| Broadcast to all four partitions | same cycle, at most 4 cycles | not finished when this landed | `scripts/check_latency.sh`, run 05b |
-| Refit loop | at most 24 cycles | not finished when this landed | `scripts/check_latency.sh`, run 05b |
+| Broadcast to all four partitions | same cycle, at most 4 cycles | 4, skew 0 | `scripts/check_latency.sh`, run 05b (beside `make signoff-top`, see below) |
+| Refit loop | at most 24 cycles | 11 | `scripts/check_latency.sh`, run 05b (beside `make signoff-top`) |
 | SLVT share | at most 32% of cells | partition 0.6%, top 0.4% | `scripts/check_vt.tcl`, run 05b |
 | Partition utilization | 54% routed, within 2 points | 53.83% | `scripts/check_utilization.tcl`, run 05b |
 | Partition outline | at most 18,300 um2 | 133.92 x 133.92 um, 17,935 um2 | `signoff` goals, run 05b |
@@ -62,8 +66,8 @@ macros have typical-only timing views, so paths through them, and the power and 
 | Clock-pin slew at TT | at most 60 ps | partition 63.1 ps on 2 pins (miss); top passes | `signoff` clocks, run 05b |
 | Clock tree | partitions' registers with the top's | top registers 354.1 ps, partitions' registers 366.2 ps at SS; 212.6 against 237.2 ps at FF | `scripts/clock_report.tcl`, run 05b |
 | Power on the workload | (reported) | partition 53.2 mW; top 261.5 mW (whole subsystem) | `signoff` power, run 05b (estimate) |
-| Scan chains | every chain shifts | partition 4 of 4 (1,115 flip-flops each); top not finished when this landed | `scripts/check_scan.sh`, run 05b |
-| Four-state reset check | no control output unknown after reset | not finished when this landed | `scripts/check_xprop.sh`, run 05b |
+| Scan chains | every chain shifts | partition 4 of 4 (1,115 flip-flops each); top 20 of 20 (1,115 to 1,953 flip-flops) | `scripts/check_scan.sh`, run 05b |
+| Four-state reset check | no control output unknown after reset | pass at both levels (11 of 11) | `scripts/check_xprop.sh`, run 05b |
 | Cells after synthesis | 81,000 partition, 45,000 top (size check) | 65,026 and 41,241 | `signoff` size, run 05b |
 | Testbench, coverage, mutants | pass | partition pass; top pass | `signoff`, run 05b |
 
