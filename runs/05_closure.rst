@@ -144,14 +144,20 @@ its new wire:
 The partition's second ECO round, which reads the first round's own
 extraction, is the fix; the top has not had it.
 
-The detailed route of the top was started by the first ``make -j2
-signoff``. That invocation was stopped while the partition's sign-off
-ran, and its detailed-route process went on alone. A second invocation
-started the same stage again, and the kernel stopped that copy for lack of
-memory. The first process finished with 0 violations, its output was
-moved to the stage's name by hand, and ``make signoff-top`` took every
-later stage from there. Both copies wrote the same log, so the stage's log
-is mixed and is not quoted here.
+``make -j2 signoff`` was started twice at the final partition. The first
+invocation was stopped after 11 minutes, because the pending list still
+held rows of items that the ECO had fixed, which the sign-off command
+fails as stale. Its detailed route of the top had started a few seconds
+earlier and went on alone. The second invocation, after the pending list
+was brought up to date, started the same stage again, and the kernel
+stopped that copy for lack of memory. Its partition run was stopped too,
+once the partition's clock-pin slew had shown itself open and had to join
+the pending list; the partition's steps then ran as ``make
+signoff-partition`` at ``365b699``. The first detailed-route process
+finished with 0 violations, its output was moved to the stage's name by
+hand, and ``make signoff-top`` took every later stage from there. Both
+copies wrote the same log, so the stage's log is mixed and is not quoted
+here.
 
 5 Sign-Off and Flat Timing
 ==========================

@@ -15,7 +15,7 @@ The subsystem is **not signed off**. Run 05 rebuilt both levels with port budget
 outline, and `signoff run` ran in full at both levels from commit `365b699` with a clean tree; the figures
 below come from that run (records in `runs/05_closure.rst`, excerpts in `runs/05_reports/`). It was started
 as one `make -j2 signoff` and finished as `make signoff-partition` and `make signoff-top` from the same
-commit, because the first invocation was stopped during the partition's run (section 4 of the run record).
+commit, because the first invocation was stopped during the partition's run, when its clock-pin slew item had to join the pending list (sections 3 and 4 of the run record).
 
 - `chest_partition`: **SIGNOFF OPEN**, 26 checks pass. Open are `ir` (static drop 0.99% on VDD and 1.14%
   on VSS against 0.5%, beside the macros' halos) and `clocks` (2 of 4,460 clock pins at 63.1 ps of slew at the
@@ -33,7 +33,7 @@ commit, because the first invocation was stopped during the partition's run (sec
 
 Within `make signoff-top`, the scan, four-state, SLVT and outline checks passed, and its latency step failed
 because a copy of `scripts/check_latency.sh` started by hand beside it shared its build folder; that copy, at
-the same commit, passed (broadcast 4 cycles with skew 0, refit 11 cycles). `make signoff-top`'s flat timing step ran and reported the whole-design setup miss below; a copy run beside it gave identical figures.
+the same commit, passed (broadcast 4 cycles with skew 0, refit 11 cycles). `make signoff-top`'s flat timing step ran and reported the whole-design setup miss above; a copy run beside it gave identical figures.
 
 Every open item stands in `signoff/pending` with its figure and cause. The open work is a second ECO round at the top (setup),
 the static drop at both levels (the partition's rails beside the macros' halos, the top's feed into each
