@@ -56,13 +56,16 @@ puts "Macro clock pins taken off the tree: [llength $macro_pins]"
 
 # Clock buffers take the flops' Vt. Dummy loads are left out, because the
 # builder picks INVx13_ASAP7_75t_R for them and then stops with CTS-0118.
+# A cluster is at most 12 um across: in run 05 one leaf of 16 um, beside a
+# macro, gave two clock pins 63.1 ps of slew at the typical corner against
+# the 60 ps limit, and a larger leaf buffer only took 2.7 ps off.
 set tree_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 clock_tree_synthesis \
   -buf_list $tree_buffers \
   -root_buf BUFx12_ASAP7_75t_L \
   -sink_clustering_enable \
   -sink_clustering_size 20 \
-  -sink_clustering_max_diameter 30 \
+  -sink_clustering_max_diameter 12 \
   -dont_use_dummy_load
 
 # ----------------------------------------------------------------------------

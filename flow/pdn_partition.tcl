@@ -18,13 +18,18 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 
-# Dense straps over the macro columns
+# Dense straps over the macro columns and beside them
 # A macro's supply pins are M4 bars, and a bar fed only where a 5.4 um
 # strap crosses it carries the macro's current through up to 3 um of M4.
 # Over each column the straps come every 1.08 um, in phase with the others,
 # so every bar gets a via at least every 1.08 um along its length.
+# The dense straps go on 5.4 um past each side of the column. The rows
+# beside a macro begin at its halo, and where the last strap stood just
+# short of that edge, the rail's first via was at the next 5.4 um strap:
+# the clock buffers there had the largest drop of run 05 (6.96 mV).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set die_right [expr {[[$block getDieArea] xMax] / double($dbu)}]
 set columns {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -36,10 +41,25 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set spans {}
 dict for {left right} $columns {
+  puts [format "  macro column %6.2f to %6.2f um" $left $right]
+  lappend spans [list [expr {max(0.3, $left - 5.4)}] [expr {min($die_right - 0.6, $right + 5.4)}]]
+}
+set merged {}
+foreach span [lsort -real -index 0 $spans] {
+  lassign $span left right
+  if {[llength $merged] > 0 && $left <= [lindex $merged end 1]} {
+    lset merged end 1 [expr {max([lindex $merged end 1], $right)}]
+  } else {
+    lappend merged [list $left $right]
+  }
+}
+foreach span $merged {
+  lassign $span left right
   set first [expr {max(0.3, 0.3 + 1.08 * floor(($left - 0.3) / 1.08))}]
   set count [expr {int(floor(($right - $first - 0.312) / 1.08)) + 1}]
-  puts [format "  macro column %6.2f to %6.2f um: %d strap pairs from %.2f um" $left $right $count $first]
+  puts [format "  dense straps %6.2f to %6.2f um: %d strap pairs from %.2f um" $left $right $count $first]
   add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset $first \
     -number_of_straps $count
 }
