@@ -251,7 +251,13 @@ $(eval $(call stage,chest,5_1_global_route.odb,global_route.tcl,$(T)/4_1_cts.odb
 $(eval $(call stage,chest,5_2_detail_route.odb,detail_route.tcl,$(T)/5_1_global_route.odb,,SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7))
 $(eval $(call stage,chest,5_2_detail_route.spef,extract.tcl,$(T)/5_2_detail_route.odb,,))
 $(eval $(call stage,chest,5_3_eco.odb,eco.tcl,$(T)/5_2_detail_route.odb,$(TOP_SDC) $(T_FINAL_BLOCKS) $(T)/5_2_detail_route.spef flow/report.tcl,$(T_FINAL_ENV) HOLD_MARGIN=$(T_HOLD_MARGIN) SPEF=$(T)/5_2_detail_route.spef SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7))
-$(eval $(call stage,chest,final/chest.odb,final.tcl,$(T)/5_3_eco.odb,$(TOP_SDC) $(T_FINAL_BLOCKS) $(ROUTE_FILES),$(T_FINAL_ENV)))
+# As in the partition, a second round reads the first round's extraction.
+# In run 05 the top had one round: it repaired setup to +10.9 ps after
+# upsizing a clock buffer, and the final read gave -82.1 ps on paths that
+# legalization and the new routes had lengthened.
+$(eval $(call stage,chest,5_3_eco.spef,extract.tcl,$(T)/5_3_eco.odb,,))
+$(eval $(call stage,chest,5_4_eco.odb,eco.tcl,$(T)/5_3_eco.odb,$(TOP_SDC) $(T_FINAL_BLOCKS) $(T)/5_3_eco.spef flow/report.tcl,$(T_FINAL_ENV) HOLD_MARGIN=$(T_HOLD_MARGIN) SPEF=$(T)/5_3_eco.spef SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7))
+$(eval $(call stage,chest,final/chest.odb,final.tcl,$(T)/5_4_eco.odb,$(TOP_SDC) $(T_FINAL_BLOCKS) $(ROUTE_FILES),$(T_FINAL_ENV)))
 $(eval $(call stage,chest,final/chest_shift.sdc,views.tcl,$(TF)/chest.odb,$(TF)/chest.spef constraints/chest_shift.sdc $(T_FINAL_BLOCKS),$(T_FINAL_ENV) VIEW=sdc CORNER=slow SPEF=$(CURDIR)/$(TF)/chest.spef BLOCK_LIB=$(CURDIR)/$(PF)/chest_partition_slow.lib SDC=$(CURDIR)/constraints/chest_shift.sdc))
 
 $(TF)/chest.spef $(TF)/chest.def $(TF)/chest.v: $(TF)/chest.odb ;
