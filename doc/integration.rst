@@ -133,9 +133,10 @@ a synchronizer stage.
 6 Power
 =======
 
-VDD and VSS are on the subsystem's M8 and M9 grid: straps of 1.6 um on a
-10.8 um pitch for each rail, M9 vertical and M8 horizontal, reaching every
-partition's M5 straps through via stacks. The SoC feeds the grid from bumps
+VDD and VSS are on the subsystem's M8 and M9 grid: M9 straps of 1.6 um on
+a 5.4 um pitch for each rail, vertical, and M8 straps of 0.6 um on a 2.0 um
+pitch, horizontal. Via stacks of eight cut rows join M8 to every M5 strap of
+the strip and of each partition. The SoC feeds the grid from bumps
 on a 40 um pitch for each rail, the two rails offset by half a pitch in
 both directions, each bump over a 16 um pad that meets the M9 straps of its
 net beneath it. The bump points used for the sign-off analysis are listed

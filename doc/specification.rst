@@ -270,8 +270,12 @@ through a plain channel.
 Signals use M1 to M5 in the partitions and M1 to M7 at the top. The
 partitions' supply pins are their M5 straps, and the top joins them from
 its M8 and M9 grid by via stacks. The straps stand on a 5.4 um pitch, and
-on a 1.08 um pitch over the macro columns, so that every M4 supply bar of a
-macro is fed at least every 1.08 um along its length. The static IR-drop limit of 2.5% per rail
+on a 1.08 um pitch over the macro columns and 5.4 um beyond each side, so
+that every M4 supply bar of a macro is fed at least every 1.08 um along its
+length and the rails beside a macro's halo meet a strap within about 1 um.
+The top's M8 straps are 0.6 um wide on a 2.0 um pitch, so that each via
+stack from M5 stays within the 640 nm limit on the vertical width of M6,
+and its M9 straps are 1.6 um wide on a 5.4 um pitch. The static IR-drop limit of 2.5% per rail
 is shared as 0.5% inside a partition and 2.0% at the top, since the two
 drops add. With 75 to 240 mW of logic and about 38 mW of SRAM power on about
 0.05 mm2 the density is 2 to 5 W/mm2, so the top grid is fed at bump sites
