@@ -67,6 +67,7 @@ all: views-partition views-top
 # ----------------------------------------------------------------------------
 
 # $(call stage,LEVEL,OUTPUT,SCRIPT,INPUT,EXTRA_FILES,ENVIRONMENT)
+# A SCRIPT ending in .sh runs as a program, any other in OpenROAD.
 # A stage reruns only when the content key of its script, input, extra files
 # or settings changes, not when a fresh checkout gives the files new dates.
 define stage
@@ -76,7 +77,7 @@ $(BUILD)/$(1)/keys/$(2).key: $(4) $(5) FORCE
 $(BUILD)/$(1)/$(2): $(BUILD)/$(1)/keys/$(2).key
 	@mkdir -p $(dir $(BUILD)/$(1)/logs/$(2)) $(dir $(BUILD)/$(1)/$(2))
 	@echo "== $(1) $(2)"
-	@SECONDS=0; env IN=$(4) OUT=$$@.tmp $(6) $(OPENROAD) flow/$(3) > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
+	@SECONDS=0; env IN=$(4) OUT=$$@.tmp $(6) $(if $(filter %.sh,$(3)),flow/$(3),$(OPENROAD) flow/$(3)) > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
 	  || { tail -n 20 $(BUILD)/$(1)/logs/$(2).log; exit 1; }; \
 	  echo "   $(1) $(2): $$$${SECONDS} s"
 	@mv $$@.tmp $$@
@@ -147,12 +148,12 @@ $(eval $(call stage,chest_partition,4_1_cts.odb,cts_partition.tcl,$(P)/3_5_scan.
 $(eval $(call stage,chest_partition,5_1_global_route.odb,global_route.tcl,$(P)/4_1_cts.odb,$(PARTITION_SDC) $(ROUTE_FILES),$(P_ENV) HOLD_MARGIN=$(P_HOLD_MARGIN) SIGNAL_LAYERS=M2-M5 CLOCK_LAYERS=M4-M5))
 $(eval $(call stage,chest_partition,5_2_detail_route.odb,detail_route.tcl,$(P)/5_1_global_route.odb,,SIGNAL_LAYERS=M2-M5 CLOCK_LAYERS=M4-M5))
 $(eval $(call stage,chest_partition,5_2_detail_route.spef,extract.tcl,$(P)/5_2_detail_route.odb,,))
-$(eval $(call stage,chest_partition,5_3_eco.odb,eco.tcl,$(P)/5_2_detail_route.odb,$(PARTITION_SDC) $(P)/5_2_detail_route.spef flow/report.tcl,$(P_ENV) HOLD_MARGIN=$(P_HOLD_MARGIN) SPEF=$(P)/5_2_detail_route.spef SIGNAL_LAYERS=M2-M5 CLOCK_LAYERS=M4-M5))
+$(eval $(call stage,chest_partition,5_3_eco.odb,eco.sh,$(P)/5_2_detail_route.odb,flow/eco.tcl $(PARTITION_SDC) $(P)/5_2_detail_route.spef flow/report.tcl,$(P_ENV) HOLD_MARGIN=$(P_HOLD_MARGIN) SPEF=$(P)/5_2_detail_route.spef SIGNAL_LAYERS=M2-M5 CLOCK_LAYERS=M4-M5))
 # A second round reads the first round's own extraction. The first round
 # moved the mean clock arrival that the port budgets count from, and the
 # final read found a port hold miss that the first round had not seen.
 $(eval $(call stage,chest_partition,5_3_eco.spef,extract.tcl,$(P)/5_3_eco.odb,,))
-$(eval $(call stage,chest_partition,5_4_eco.odb,eco.tcl,$(P)/5_3_eco.odb,$(PARTITION_SDC) $(P)/5_3_eco.spef flow/report.tcl,$(P_ENV) HOLD_MARGIN=$(P_HOLD_MARGIN) SPEF=$(P)/5_3_eco.spef SIGNAL_LAYERS=M2-M5 CLOCK_LAYERS=M4-M5))
+$(eval $(call stage,chest_partition,5_4_eco.odb,eco.sh,$(P)/5_3_eco.odb,flow/eco.tcl $(PARTITION_SDC) $(P)/5_3_eco.spef flow/report.tcl,$(P_ENV) HOLD_MARGIN=$(P_HOLD_MARGIN) SPEF=$(P)/5_3_eco.spef SIGNAL_LAYERS=M2-M5 CLOCK_LAYERS=M4-M5))
 $(eval $(call stage,chest_partition,final/chest_partition.odb,final.tcl,$(P)/5_4_eco.odb,$(PARTITION_SDC) $(ROUTE_FILES),$(P_ENV)))
 
 $(PF)/chest_partition.spef $(PF)/chest_partition.def $(PF)/chest_partition.v: $(PF)/chest_partition.odb ;
@@ -250,13 +251,13 @@ $(eval $(call stage,chest,4_1_cts.odb,cts_top.tcl,$(T)/3_5_scan.odb,$(TOP_SDC) $
 $(eval $(call stage,chest,5_1_global_route.odb,global_route.tcl,$(T)/4_1_cts.odb,$(TOP_SDC) $(T_FINAL_BLOCKS) $(ROUTE_FILES),$(T_FINAL_ENV) HOLD_MARGIN=$(T_HOLD_MARGIN) SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7))
 $(eval $(call stage,chest,5_2_detail_route.odb,detail_route.tcl,$(T)/5_1_global_route.odb,,SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7))
 $(eval $(call stage,chest,5_2_detail_route.spef,extract.tcl,$(T)/5_2_detail_route.odb,,))
-$(eval $(call stage,chest,5_3_eco.odb,eco.tcl,$(T)/5_2_detail_route.odb,$(TOP_SDC) $(T_FINAL_BLOCKS) $(T)/5_2_detail_route.spef flow/report.tcl,$(T_FINAL_ENV) HOLD_MARGIN=$(T_HOLD_MARGIN) SPEF=$(T)/5_2_detail_route.spef SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7))
+$(eval $(call stage,chest,5_3_eco.odb,eco.sh,$(T)/5_2_detail_route.odb,flow/eco.tcl $(TOP_SDC) $(T_FINAL_BLOCKS) $(T)/5_2_detail_route.spef flow/report.tcl,$(T_FINAL_ENV) HOLD_MARGIN=$(T_HOLD_MARGIN) SPEF=$(T)/5_2_detail_route.spef SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7))
 # As in the partition, a second round reads the first round's extraction.
 # In run 05 the top had one round: it repaired setup to +10.9 ps after
 # upsizing a clock buffer, and the final read gave -82.1 ps on paths that
 # legalization and the new routes had lengthened.
 $(eval $(call stage,chest,5_3_eco.spef,extract.tcl,$(T)/5_3_eco.odb,,))
-$(eval $(call stage,chest,5_4_eco.odb,eco.tcl,$(T)/5_3_eco.odb,$(TOP_SDC) $(T_FINAL_BLOCKS) $(T)/5_3_eco.spef flow/report.tcl,$(T_FINAL_ENV) HOLD_MARGIN=$(T_HOLD_MARGIN) SPEF=$(T)/5_3_eco.spef SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7))
+$(eval $(call stage,chest,5_4_eco.odb,eco.sh,$(T)/5_3_eco.odb,flow/eco.tcl $(TOP_SDC) $(T_FINAL_BLOCKS) $(T)/5_3_eco.spef flow/report.tcl,$(T_FINAL_ENV) HOLD_MARGIN=$(T_HOLD_MARGIN) SPEF=$(T)/5_3_eco.spef SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7))
 $(eval $(call stage,chest,final/chest.odb,final.tcl,$(T)/5_4_eco.odb,$(TOP_SDC) $(T_FINAL_BLOCKS) $(ROUTE_FILES),$(T_FINAL_ENV)))
 $(eval $(call stage,chest,final/chest_shift.sdc,views.tcl,$(TF)/chest.odb,$(TF)/chest.spef constraints/chest_shift.sdc $(T_FINAL_BLOCKS),$(T_FINAL_ENV) VIEW=sdc CORNER=slow SPEF=$(CURDIR)/$(TF)/chest.spef BLOCK_LIB=$(CURDIR)/$(PF)/chest_partition_slow.lib SDC=$(CURDIR)/constraints/chest_shift.sdc))
 

@@ -133,6 +133,28 @@ dict for {name members} [net_pins $block] {
   }
   incr touched
 }
+# A pin that the router found no access point for in an earlier attempt
+# of this round (flow/eco.sh) has its net routed again as well.
+if {[info exists ::env(RETRY_PINS)]} {
+  foreach pin [split [string trim $::env(RETRY_PINS)]] {
+    if {$pin eq ""} {
+      continue
+    }
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "no instance for pin $pin"
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    set net [$iterm getNet]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr touched
+    }
+    puts "Routed again for pin access: [$net getName] of $pin"
+  }
+}
 puts "Nets to route again: $touched"
 # The routed wires count as usage, so the incremental routes can leave a
 # little overflow, which detailed routing resolves.
@@ -155,68 +177,15 @@ check_placement -verbose
 
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
-# The router can stop with DRT-1231, a pin without access point, on a net
-# that the round did not touch, next to a cell that it moved (run 06, a
-# scan enable pin beside the stage-5 delay buffer). The nets of that cell
-# and of every cell within 2 um of it then lose their wires, are routed
-# again globally, and detailed routing runs again, up to three times. The
-# router's messages are held until each attempt ends, to read the pin.
-proc nets_near {block inst_name} {
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    error "no instance $inst_name"
-  }
-  set box [$inst getBBox]
-  set margin [expr {2 * [$block getDbUnitsPerMicron]}]
-  set x0 [expr {[$box xMin] - $margin}]
-  set y0 [expr {[$box yMin] - $margin}]
-  set x1 [expr {[$box xMax] + $margin}]
-  set y1 [expr {[$box yMax] + $margin}]
-  set nets {}
-  foreach other [$block getInsts] {
-    set other_box [$other getBBox]
-    if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} {
-      continue
-    }
-    foreach iterm [$other getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  return [dict values $nets]
+detailed_route \
+  -output_drc [file rootname $::env(OUT)]_drc.rpt \
+  -droute_end_iter 64 \
+  -or_seed 42 \
+  -verbose 1
+set violations [detailed_route_num_drvs]
+puts "Detailed-route violations: $violations"
+if {$violations > 0} {
+  error "detailed routing left $violations violations"
 }
-
-for {set attempt 1} {1} {incr attempt} {
-  utl::redirectStringBegin
-  set failed [catch {
-    detailed_route \
-      -output_drc [file rootname $::env(OUT)]_drc.rpt \
-      -droute_end_iter 64 \
-      -or_seed 42 \
-      -verbose 1
-  } message]
-  set route_log [utl::redirectStringEnd]
-  puts $route_log
-  if {!$failed} {
-    break
-  }
-  if {$attempt >= 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin]} {
-    error "detailed routing failed on attempt $attempt: $message"
-  }
-  set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-  set nets [nets_near $block $inst_name]
-  puts "Attempt $attempt stopped on $pin: [llength $nets] nets near $inst_name lose their wires"
-  global_route -start_incremental
-  foreach net $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  global_route -end_incremental -allow_congestion
-}
-puts "Detailed-route violations: [detailed_route_num_drvs]"
 report_vt_share
 write_db $::env(OUT)
