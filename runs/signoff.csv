@@ -16,15 +16,15 @@ chest,timed_endpoints,25866
 chest,wire_length_um,310884
 chest_partition,bench_subband_cycles,640
 chest_partition,bench_symbol_cycles,34293
-chest_partition,cell_area_um2,8187.57
+chest_partition,cell_area_um2,8201.85
 chest_partition,core_area_um2,17934.6
 chest_partition,die_area_um2,17934.6
 chest_partition,excepted_endpoints,0
 chest_partition,exceptions,4
-chest_partition,hold_slack_ns,0.005825
+chest_partition,hold_slack_ns,0.006034
 chest_partition,period_ns,0.8138
-chest_partition,power_mw,53.2262
-chest_partition,setup_slack_ns,0.011291
+chest_partition,power_mw,53.6704
+chest_partition,setup_slack_ns,0.012046
 chest_partition,synth_cells,65026
 chest_partition,timed_endpoints,18572
-chest_partition,wire_length_um,315769
+chest_partition,wire_length_um,317789
