@@ -172,48 +172,48 @@ estimate egress hold by 32 ps) and gives back what the top did not use.
 6 Slack Before and After
 ========================
 
-Flat timing of run 04 used version 1, and flat timing of run 05 version 2
-on the rebuilt partition and top (both modes, slow and fast corners,
-``scripts/flat_timing.sh``). Every port of every instance meets in both
-runs. The worst setup port of run 05 is ``scan_out[0]`` of
-``u_partition2`` at +108.5 ps, and the worst hold port ``re_data[24]`` of
-``u_partition3`` at +14.4 ps at the fast corner. Each instance's own paths
-meet at +11.29 ps setup and +6.04 ps hold. The whole design misses setup
-by 82.1 ps on the top's own paths in the reference rotator, which are not
-port paths. The full per-port reports are ``runs/04_flat_timing`` and
-``runs/05_flat_timing``. The tables below are written by
-``scripts/budget_tables.py`` from the two runs; ``scan_en`` and
-``scan_mode`` are held by case analysis and have no path.
+Flat timing of run 04 used version 1, and flat timing of run 06, the
+final run, version 2 on the rebuilt partition and top (both modes, slow
+and fast corners, ``scripts/flat_timing.sh``). Every port of every instance
+meets in both runs. The worst setup port of run 06 is ``scan_out[2]`` of
+``u_partition3`` at +89.4 ps at the slow corner, and the worst hold port
+``re_data[13]`` of ``u_partition3`` at +32.2 ps at the fast corner. Each
+instance's own paths meet at +12.05 ps setup and +6.03 ps hold, and the
+whole design at +7.87 ps setup and +6.03 ps hold. Run 05's flat timing,
+also with version 2, is kept in ``runs/05_flat_timing``. The full per-port
+reports are ``runs/04_flat_timing`` and ``runs/06_flat_timing``. The tables
+below are written by ``scripts/budget_tables.py`` from the two runs;
+``scan_en`` and ``scan_mode`` are held by case analysis and have no path.
 
 Slack of each bus of ``u_partition0``, in ps, worst of both modes and corners:
 
 =============== ===== ========= ========= ========= =========
 Bus             Dir   Setup v1  Setup v2  Hold v1   Hold v2
 =============== ===== ========= ========= ========= =========
-bc_clear        in        209.3     382.7     159.2      71.0
-bc_in_data      in         79.6     289.8      87.8      43.9
-bc_in_pass      in        210.9     396.1     150.4      66.4
-bc_in_start     in        143.6     383.4     184.3      75.0
-bc_in_valid     in        116.8     422.9     187.9      61.1
-bc_out_data     in         74.2     289.5     112.8      64.0
-bc_out_pass     in        198.4     358.3     177.3     111.9
-bc_out_start    in        258.1     356.0     153.2      88.7
-bc_out_valid    in        308.7     334.0      87.4      92.6
-bc_ue           in        182.3     394.3     164.5      44.6
-est_data        out       468.2     404.3      44.4      66.2
-est_valid       out       519.3     395.1      74.8     126.8
-prof_data       out       260.7     394.9      96.1      85.6
-prof_valid      out       559.7     388.4      53.8     129.2
-re_data         in        381.1     391.9      33.8      26.5
-re_ready        out       401.0     370.1     111.0     132.4
-re_valid        in        417.6     507.5     108.5      42.3
-rst_n           in        282.7     445.6     118.8      48.9
+bc_clear        in        209.3     383.8     159.2     103.4
+bc_in_data      in         79.6     306.0      87.8      53.0
+bc_in_pass      in        210.9     349.2     150.4     123.3
+bc_in_start     in        143.6     430.6     184.3      75.3
+bc_in_valid     in        116.8     447.8     187.9      82.6
+bc_out_data     in         74.2     331.3     112.8      69.8
+bc_out_pass     in        198.4     384.2     177.3     109.1
+bc_out_start    in        258.1     331.4     153.2     140.7
+bc_out_valid    in        308.7     444.3      87.4      90.2
+bc_ue           in        182.3     406.3     164.5      96.8
+est_data        out       468.2     402.1      44.4      73.7
+est_valid       out       519.3     407.5      74.8     124.3
+prof_data       out       260.7     385.0      96.1      90.3
+prof_valid      out       559.7     420.0      53.8     115.6
+re_data         in        381.1     449.4      33.8      37.2
+re_ready        out       401.0     276.9     111.0     146.4
+re_valid        in        417.6     557.3     108.5      40.7
+rst_n           in        282.7     484.5     118.8      58.3
 scan_en         in           --        --        --        --
-scan_in         in        185.3     212.5     123.9      84.8
+scan_in         in        185.3     239.1     123.9      74.3
 scan_mode       in           --        --        --        --
-scan_out        out       197.4     152.8     204.8     207.2
-stat_overflow   out       385.4     421.6     162.8     128.6
-stat_ready      out       518.1     517.5      70.3      66.5
+scan_out        out       197.4     132.4     204.8     228.6
+stat_overflow   out       385.4     425.6     162.8     125.7
+stat_ready      out       518.1     493.1      70.3      84.7
 =============== ===== ========= ========= ========= =========
 
 Slack of each bus of ``u_partition1``, in ps, worst of both modes and corners:
@@ -221,30 +221,30 @@ Slack of each bus of ``u_partition1``, in ps, worst of both modes and corners:
 =============== ===== ========= ========= ========= =========
 Bus             Dir   Setup v1  Setup v2  Hold v1   Hold v2
 =============== ===== ========= ========= ========= =========
-bc_clear        in        197.1     377.4     170.5      76.0
-bc_in_data      in         56.9     300.4      83.0      40.2
-bc_in_pass      in        203.1     388.1     157.8      74.1
-bc_in_start     in        129.1     376.0     197.4      82.0
-bc_in_valid     in        101.7     401.3     201.5      80.9
-bc_out_data     in         88.7     280.1     120.0      70.7
-bc_out_pass     in        190.4     344.0     184.7     125.8
-bc_out_start    in        250.6     348.0     160.9      96.3
-bc_out_valid    in        297.9     331.5      97.6      94.6
-bc_ue           in        168.3     374.2     170.7      46.9
-est_data        out       463.2     421.4      44.8      73.6
-est_valid       out       447.0     313.7     104.6     163.2
-prof_data       out       223.6     340.4     119.4     105.2
+bc_clear        in        197.1     375.7     170.5     110.8
+bc_in_data      in         56.9     307.4      83.0      48.5
+bc_in_pass      in        203.1     350.7     157.8     121.6
+bc_in_start     in        129.1     421.6     197.4      83.7
+bc_in_valid     in        101.7     428.3     201.5     101.0
+bc_out_data     in         88.7     318.4     120.0      75.8
+bc_out_pass     in        190.4     384.6     184.7     108.4
+bc_out_start    in        250.6     332.5     160.9     139.3
+bc_out_valid    in        297.9     433.0      97.6     100.0
+bc_ue           in        168.3     398.1     170.7     107.9
+est_data        out       463.2     417.6      44.8      91.4
+est_valid       out       447.0     328.6     104.6     155.3
+prof_data       out       223.6     339.4     119.4     119.9
 prof_valid      out          --        --        --        --
-re_data         in        243.8     344.2      69.3      53.9
-re_ready        out       368.8     314.2     125.1     156.3
-re_valid        in        482.9     496.2      84.7      46.7
-rst_n           in        282.4     446.5     118.9      47.8
+re_data         in        243.8     393.8      69.3      61.1
+re_ready        out       368.8     243.9     125.1     158.6
+re_valid        in        482.9     542.3      84.7      46.5
+rst_n           in        282.4     485.5     118.9      57.1
 scan_en         in           --        --        --        --
-scan_in         in        205.8     230.7      90.2      64.1
+scan_in         in        205.8     267.2      90.2      67.3
 scan_mode       in           --        --        --        --
-scan_out        out       160.8     172.7     207.4     200.7
-stat_overflow   out       345.9     392.2     179.2     139.6
-stat_ready      out       471.3     476.0      91.2      84.5
+scan_out        out       160.8     104.8     207.4     219.3
+stat_overflow   out       345.9     376.7     179.2     150.7
+stat_ready      out       471.3     438.6      91.2     107.3
 =============== ===== ========= ========= ========= =========
 
 Slack of each bus of ``u_partition2``, in ps, worst of both modes and corners:
@@ -252,30 +252,30 @@ Slack of each bus of ``u_partition2``, in ps, worst of both modes and corners:
 =============== ===== ========= ========= ========= =========
 Bus             Dir   Setup v1  Setup v2  Hold v1   Hold v2
 =============== ===== ========= ========= ========= =========
-bc_clear        in        228.1     371.8     158.1      81.5
-bc_in_data      in        152.9     345.6      43.0      30.1
-bc_in_pass      in        204.9     382.8     155.9      79.4
-bc_in_start     in        152.3     371.3     183.6      86.5
-bc_in_valid     in        123.0     403.9     186.5      77.8
-bc_out_data     in        218.7     328.1      74.3      48.6
-bc_out_pass     in        209.5     345.4     166.7     124.5
-bc_out_start    in        249.8     349.4     161.8      95.0
-bc_out_valid    in        306.8     340.4      88.8      86.3
-bc_ue           in        171.2     365.9     170.9      89.1
-est_data        out       481.0     421.9      40.6      63.8
-est_valid       out       476.6     321.9      97.8     177.0
-prof_data       out       210.2     287.7     125.6     118.6
+bc_clear        in        228.1     328.6     158.1     147.7
+bc_in_data      in        152.9     355.9      43.0      51.8
+bc_in_pass      in        204.9     410.4     155.9      94.4
+bc_in_start     in        152.3     390.0     183.6      91.4
+bc_in_valid     in        123.0     409.4     186.5      95.1
+bc_out_data     in        218.7     362.7      74.3      45.6
+bc_out_pass     in        209.5     375.6     166.7      94.7
+bc_out_start    in        249.8     422.7     161.8      99.4
+bc_out_valid    in        306.8     403.2      88.8     103.3
+bc_ue           in        171.2     352.8     170.9     113.6
+est_data        out       481.0     458.5      40.6      68.9
+est_valid       out       476.6     425.9      97.8     116.0
+prof_data       out       210.2     334.4     125.6      95.4
 prof_valid      out          --        --        --        --
-re_data         in        224.8     304.6      71.5      64.6
-re_ready        out       395.0     355.9     119.2     141.1
-re_valid        in        404.1     391.5     115.3      65.8
-rst_n           in        300.7     453.9     102.6      40.9
+re_data         in        224.8     317.6      71.5      70.6
+re_ready        out       395.0     273.1     119.2     146.2
+re_valid        in        404.1     513.4     115.3      50.1
+rst_n           in        300.7     470.1     102.6      50.2
 scan_en         in           --        --        --        --
-scan_in         in        138.9     222.1     115.3      84.4
+scan_in         in        138.9     229.6     115.3      73.8
 scan_mode       in           --        --        --        --
-scan_out        out       121.1     108.5     247.3     228.1
-stat_overflow   out       341.2     371.8     191.8     161.9
-stat_ready      out       441.2     447.6     116.5     114.2
+scan_out        out       121.1     109.6     247.3     221.7
+stat_overflow   out       341.2     370.9     191.8     160.8
+stat_ready      out       441.2     442.3     116.5     115.5
 =============== ===== ========= ========= ========= =========
 
 Slack of each bus of ``u_partition3``, in ps, worst of both modes and corners:
@@ -283,29 +283,29 @@ Slack of each bus of ``u_partition3``, in ps, worst of both modes and corners:
 =============== ===== ========= ========= ========= =========
 Bus             Dir   Setup v1  Setup v2  Hold v1   Hold v2
 =============== ===== ========= ========= ========= =========
-bc_clear        in        239.8     383.3     147.4      70.4
-bc_in_data      in        115.4     331.7      49.4      30.6
-bc_in_pass      in        217.0     394.3     144.3      68.2
-bc_in_start     in        158.3     383.1     178.2      75.3
-bc_in_valid     in        134.6     424.9     176.2      58.4
-bc_out_data     in        223.7     340.8      32.3      40.0
-bc_out_pass     in        243.8     365.6     101.6      74.8
-bc_out_start    in        264.0     361.0     147.0      83.6
-bc_out_valid    in        319.9     344.1      76.7      83.3
-bc_ue           in        186.8     371.3     160.0      84.0
-est_data        out       478.9     396.3      53.9      78.5
-est_valid       out       537.7     408.8      72.7     128.0
-prof_data       out       286.1     368.0     101.3      99.7
+bc_clear        in        239.8     338.0     147.4     124.2
+bc_in_data      in        115.4     291.9      49.4      49.3
+bc_in_pass      in        217.0     422.2     144.3      82.6
+bc_in_start     in        158.3     400.2     178.2      81.4
+bc_in_valid     in        134.6     428.4     176.2      76.4
+bc_out_data     in        223.7     372.3      32.3      41.2
+bc_out_pass     in        243.8     397.8     101.6      72.6
+bc_out_start    in        264.0     435.4     147.0      87.2
+bc_out_valid    in        319.9     432.5      76.7      77.8
+bc_ue           in        186.8     363.7     160.0     100.5
+est_data        out       478.9     439.3      53.9      70.1
+est_valid       out       537.7     471.4      72.7      94.1
+prof_data       out       286.1     388.9     101.3     102.2
 prof_valid      out          --        --        --        --
-re_data         in        363.7     380.4      33.2      14.4
-re_ready        out       405.6     342.7     112.9     130.5
-re_valid        in        461.4     494.5      92.1      42.8
-rst_n           in        301.5     454.6     102.2      40.5
+re_data         in        363.7     371.4      33.2      32.2
+re_ready        out       405.6     300.9     112.9     119.6
+re_valid        in        461.4     502.8      92.1      57.2
+rst_n           in        301.5     471.6     102.2      48.7
 scan_en         in           --        --        --        --
-scan_in         in        182.3     178.4     146.6      88.1
+scan_in         in        182.3     206.2     146.6     105.0
 scan_mode       in           --        --        --        --
-scan_out        out       145.0     117.8     249.7     236.5
-stat_overflow   out       379.1     384.7     169.8     141.4
-stat_ready      out       511.2     492.6      78.3      79.0
+scan_out        out       145.0      89.4     249.7     250.1
+stat_overflow   out       379.1     359.8     169.8     152.9
+stat_ready      out       511.2     462.5      78.3      95.2
 =============== ===== ========= ========= ========= =========
 

@@ -42,27 +42,28 @@ lie at the mouth of the channel between the two west partitions, at least
 ``clk`` and ``hclk`` must come from sources that the SoC treats as
 asynchronous. Each enters at its pin and is balanced inside the subsystem,
 so the SoC sees one clock pin with the insertion delay below, measured from
-the pin to the registers on the final layout (run 05). The SoC's tree
+the pin to the registers on the final layout (run 06). The SoC's tree
 should arrive at the pin early by this delay where it must align the
 subsystem's registers with its own.
 
 ========= ======= ============= ============= ============= ================
 Clock     Corner  Minimum (ps)  Mean (ps)     Maximum (ps)  Sinks
 ========= ======= ============= ============= ============= ================
-clk       slow    328.3         354.1         378.5         5,864 top registers
-clk       slow    350.7         366.2         407.6         partitions' registers
-clk       fast    198.4         212.6         235.4         5,864 top registers
-clk       fast    225.4         237.2         268.8         partitions' registers
-hclk      slow    75.5          77.3          78.6          94 registers
-hclk      fast    42.9          44.8          46.2          94 registers
+clk       slow    295.2         322.8         350.0         5,864 top registers
+clk       slow    288.7         343.6         390.7         partitions' registers
+clk       fast    190.4         205.9         228.8         5,864 top registers
+clk       fast    196.0         228.0         263.3         partitions' registers
+hclk      slow    76.8          78.6          80.1          94 registers
+hclk      fast    43.9          45.9          47.5          94 registers
 ========= ======= ============= ============= ============= ================
 
 The partitions' registers are counted with the insertion delay that their
-own views give (216.7 ps mean at SS and 139.0 ps at FF from the partition's
+own views give (210.1 ps mean at SS and 134.2 ps at FF from the partition's
 clock pin), and the top's tree is balanced to it. The flow times the top at
-the slow and fast corners only, so no typical figure is given. In run 05
-the top's registers arrive 12.1 ps (SS) and 24.6 ps (FF) before the
-partitions' registers, after the ECO upsized one trunk buffer.
+the slow and fast corners only, so no typical figure is given. In run 06
+the top's registers arrive 20.8 ps (SS) and 22.1 ps (FF) before the
+partitions' registers on the mean, after both ECO rounds upsized one trunk
+buffer that drives a clock gate.
 
 3 Port Timing
 =============
@@ -110,7 +111,7 @@ carries an unknown value until its valid is first asserted after reset.
 
 The subsystem has 20 scan chains, shifted at 100 MHz with
 ``scan_en`` and ``scan_mode`` at 1. The chains are listed below, with their
-lengths on the final layout (run 05).
+lengths on the final layout (run 06).
 
 ========== ======= ======================================== ============
 Chains     Clock   Registers                                Length
@@ -145,15 +146,20 @@ the built grid by ``scripts/bump_points.tcl``.
 
 The static IR-drop limit of 2.5% per rail is shared as 0.5% inside each
 partition and 2.0% at the top. The figures below are from the workload
-power at the typical corner (run 05). They rest on the SRAMs' estimated
-power and typical-only views, so they are estimates.
+power at the typical corner (run 06). They rest on the SRAMs' estimated
+power and typical-only views, so they are estimates. At the top, the
+analysis draws each partition's current at the middle of each of its M5
+supply pins, which overstates the drop at the partition's own terminal
+against a current spread along the straps.
 
 ================ ========== ============= ============
 Level            Limit      VDD drop      VSS drop
 ================ ========== ============= ============
-chest_partition  0.5%       0.99% (miss)  1.14% (miss)
-chest            2.0%       3.87% (miss)  4.68% (miss)
+chest_partition  0.5%       0.45%         0.46%
+chest            2.0%       1.38%         1.83%
 ================ ========== ============= ============
+
+Together the two levels use at most 2.29% of the 2.5% per rail.
 
 The SoC grid above the bumps is not part of this budget.
 
@@ -178,7 +184,7 @@ UEs below six PRBs use table sequences (interface specification, section
 =======
 
 ``make views`` gathers the delivered views in ``build/views`` and reads each
-back with ``scripts/check_views.sh``, which passed on the views of run 05.
+back with ``scripts/check_views.sh``, which passed on the views of run 06.
 They are listed below.
 
 ==================================== ============================================================
@@ -206,17 +212,18 @@ out of the SRAM macros) are estimates.
 9 Open Items
 ============
 
-The subsystem is not signed off. The items below are open in run 05, each
+The subsystem is not signed off. The items below are open in run 06, each
 with its figure and cause in the pending list of the sign-off
-configuration.
+configuration or in the run record.
 
-* Top setup: -82.1 ps on 28 endpoints of the reference rotator, because
-  the top had one ECO round where the partition needed two.
-* Static IR drop: 0.99% and 1.14% in the partition against 0.5%, and 3.87%
-  and 4.68% at the top against 2.0%. The bump arrangement of section 6 may
-  change with the fix.
-* Partition clock-pin slew: two pins at 63.1 ps at the typical corner
-  against 60 ps.
+* Partition slew: the 80 loads of one net in the stage-5 multiplier reach
+  322 ps at SS (3 pins) and 336 ps at FF (18 pins) against 320 ps, because
+  the ECO rounds repair slew without the routed wires.
+* Levels: the top's sign-off waits for the partition's.
+* Record: the top's figures of run 06 are not yet in the sign-off record,
+  so its later runs fail the record check against run 05's figures.
 
-The timing, power and IR figures that involve the SRAM macros rest on
-their typical-only views and estimated power, so they are estimates.
+Setup, hold, flat timing of all four instances, static drop, DRC and LVS
+meet at both levels in run 06. The timing, power and IR figures that
+involve the SRAM macros rest on their typical-only views and estimated
+power, so they are estimates.

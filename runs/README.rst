@@ -30,6 +30,8 @@ Run   Commit     Level            Stage reached   WNS (ps)  TNS (ps) Hold   Over
 05a   f8ee036    chest_partition  sign-off        +9.0      0        +5.8   0         0     8,187
 05b   365b699    chest_partition  sign-off        +11.3     0        +5.8   0         0     8,188
 05b   365b699    chest            sign-off        -82.1     -1660.9  +10.0  0         0     5,782
+06    f69414a    chest_partition  sign-off        +12.0     0        +6.0   0         0     8,202
+06    f69414a    chest            sign-off        +7.9      0        +9.5   0         0     5,789
 ===== ========== ================ =============== ========= ======== ====== ========= ===== ==========
 
 Run 03 repeats run 02 with the signal layers set in the floorplan (M2 to
@@ -46,7 +48,8 @@ partition before and after its first ECO, with the final stage's own
 timing. Row 04c gives sign-off's figures for the levels that went through
 the whole sign-off run. Row 05a is the partition's first whole sign-off
 run of run 05, after one ECO round, and rows 05b the sign-off runs of the
-final databases.
+final databases. Rows 06 are run 06's final databases, built from commit
+``f69414a``, with the figures of their sign-off runs.
 
 Records:
 
@@ -63,3 +66,8 @@ Records:
   over the macros, the second ECO round, sign-off of both levels and flat
   timing with version 2 (``05_flat_timing/``). Report excerpts are in
   ``05_reports/``.
+* ``06_closure.rst``: the partition's grid beside its macros and its leaf
+  clusters, the top's grid study and new grid, the top's second ECO round,
+  ECO rounds that start again on a pin without access point, sign-off of
+  both levels, flat timing (``06_flat_timing/``) and release 1.0. Report
+  excerpts are in ``06_reports/``.
