@@ -154,7 +154,13 @@ $(eval $(call stage,chest_partition,5_3_eco.odb,eco.sh,$(P)/5_2_detail_route.odb
 # final read found a port hold miss that the first round had not seen.
 $(eval $(call stage,chest_partition,5_3_eco.spef,extract.tcl,$(P)/5_3_eco.odb,,))
 $(eval $(call stage,chest_partition,5_4_eco.odb,eco.sh,$(P)/5_3_eco.odb,flow/eco.tcl $(PARTITION_SDC) $(P)/5_3_eco.spef flow/report.tcl,$(P_ENV) HOLD_MARGIN=$(P_HOLD_MARGIN) SPEF=$(P)/5_3_eco.spef SIGNAL_LAYERS=M2-M5 CLOCK_LAYERS=M4-M5))
-$(eval $(call stage,chest_partition,final/chest_partition.odb,final.tcl,$(P)/5_4_eco.odb,$(PARTITION_SDC) $(ROUTE_FILES),$(P_ENV)))
+# The ECO rounds' design repair does not see the routed wires, and left one
+# 80-pin net in the stage-5 multiplier over the slew limit (run 06). The
+# last stage splits the loads of each net that the extraction finds over
+# the target (flow/split_loads.tcl).
+$(eval $(call stage,chest_partition,5_4_eco.spef,extract.tcl,$(P)/5_4_eco.odb,,))
+$(eval $(call stage,chest_partition,5_5_split.odb,route_retry.sh,$(P)/5_4_eco.odb,flow/split_loads.tcl $(PARTITION_SDC) $(P)/5_4_eco.spef flow/report.tcl,$(P_ENV) ROUTE_SCRIPT=split_loads.tcl SPEF=$(P)/5_4_eco.spef SIGNAL_LAYERS=M2-M5 CLOCK_LAYERS=M4-M5))
+$(eval $(call stage,chest_partition,final/chest_partition.odb,final.tcl,$(P)/5_5_split.odb,$(PARTITION_SDC) $(ROUTE_FILES),$(P_ENV)))
 
 $(PF)/chest_partition.spef $(PF)/chest_partition.def $(PF)/chest_partition.v: $(PF)/chest_partition.odb ;
 
@@ -333,7 +339,9 @@ signoff-partition: views-partition
 	run vt_partition env DATABASE=$(PF)/chest_partition.odb $(OPENROAD) scripts/check_vt.tcl; \
 	run utilization env DATABASE=$(PF)/chest_partition.odb $(OPENROAD) scripts/check_utilization.tcl;,partition)
 
-signoff-top: views-top
+# The top's levels check reads the partition's own run, so the partition
+# is judged first.
+signoff-top: views-top signoff-partition
 	$(call signoff_steps, \
 	run signoff_top signoff run signoff/chest.toml -j $(SIGNOFF_JOBS) --record; \
 	run scan_top scripts/check_scan.sh chest $(TF)/chest.odb $(PF)/chest_partition.odb; \
