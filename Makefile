@@ -264,7 +264,12 @@ $(eval $(call stage,chest,5_3_eco.odb,eco.sh,$(T)/5_2_detail_route.odb,flow/eco.
 # legalization and the new routes had lengthened.
 $(eval $(call stage,chest,5_3_eco.spef,extract.tcl,$(T)/5_3_eco.odb,,))
 $(eval $(call stage,chest,5_4_eco.odb,eco.sh,$(T)/5_3_eco.odb,flow/eco.tcl $(TOP_SDC) $(T_FINAL_BLOCKS) $(T)/5_3_eco.spef flow/report.tcl,$(T_FINAL_ENV) HOLD_MARGIN=$(T_HOLD_MARGIN) SPEF=$(T)/5_3_eco.spef SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7))
-$(eval $(call stage,chest,final/chest.odb,final.tcl,$(T)/5_4_eco.odb,$(TOP_SDC) $(T_FINAL_BLOCKS) $(ROUTE_FILES),$(T_FINAL_ENV)))
+# The reference and table nets are split where their wire trees add more
+# than 150 ps of slew to their drivers' (run 07: -43.6 ps on the rotator
+# behind a 110-pin net at 253 ps).
+$(eval $(call stage,chest,5_4_eco.spef,extract.tcl,$(T)/5_4_eco.odb,,))
+$(eval $(call stage,chest,5_5_split.odb,route_retry.sh,$(T)/5_4_eco.odb,flow/split_loads.tcl $(TOP_SDC) $(T_FINAL_BLOCKS) $(T)/5_4_eco.spef flow/report.tcl,$(T_FINAL_ENV) ROUTE_SCRIPT=split_loads.tcl SPLIT_WIRE_PS=150 SPEF=$(T)/5_4_eco.spef SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7))
+$(eval $(call stage,chest,final/chest.odb,final.tcl,$(T)/5_5_split.odb,$(TOP_SDC) $(T_FINAL_BLOCKS) $(ROUTE_FILES),$(T_FINAL_ENV)))
 $(eval $(call stage,chest,final/chest_shift.sdc,views.tcl,$(TF)/chest.odb,$(TF)/chest.spef constraints/chest_shift.sdc $(T_FINAL_BLOCKS),$(T_FINAL_ENV) VIEW=sdc CORNER=slow SPEF=$(CURDIR)/$(TF)/chest.spef BLOCK_LIB=$(CURDIR)/$(PF)/chest_partition_slow.lib SDC=$(CURDIR)/constraints/chest_shift.sdc))
 
 $(TF)/chest.spef $(TF)/chest.def $(TF)/chest.v: $(TF)/chest.odb ;

@@ -34,6 +34,15 @@ set dbu [$block getDbUnitsPerMicron]
 
 set slew_limit 320.0
 set target [expr {0.85 * $slew_limit}]
+# At the top, the wide reference and table nets lose more to their wire
+# trees than to their drivers (run 07: a BUFx24 at 61 ps gave 253 ps at a
+# rotator NAND, and 182 ps of its delay). With SPLIT_WIRE_PS set, a net whose
+# loads reach that much more slew than its driver is split as well.
+set wire_limit 0.0
+if {[info exists ::env(SPLIT_WIRE_PS)]} {
+  set wire_limit $::env(SPLIT_WIRE_PS)
+}
+set floor [expr {$wire_limit > 0 ? min($target, $wire_limit) : $target}]
 set max_loads 20
 set max_span [expr {16 * $dbu}]
 set near [expr {8 * $dbu}]
@@ -61,7 +70,7 @@ foreach pin [get_pins -hierarchical *] {
     continue
   }
   set slew [get_property $pin slew_max]
-  if {$slew eq "" || $slew <= $target} {
+  if {$slew eq "" || $slew <= $floor} {
     continue
   }
   set sta_net [get_nets -of_objects $pin]
@@ -70,7 +79,7 @@ foreach pin [get_pins -hierarchical *] {
     dict set slow_nets $net_name [list $slew $sta_net]
   }
 }
-puts [format "Nets with load slew over %.0f ps: %d" $target [dict size $slow_nets]]
+puts [format "Nets with load slew over %.0f ps: %d" $floor [dict size $slow_nets]]
 
 # ----------------------------------------------------------------------------
 # Groups of loads
@@ -152,15 +161,26 @@ set routed_pins [net_pins $block]
 remove_fillers
 global_route -start_incremental
 
-# The slews of the drivers are read before any change.
+# The slews of the drivers are read before any change. A net driven by a
+# port or a hardened block has no driver to place a buffer beside, so it is
+# listed and left to sign-off.
 set plans {}
 foreach net_name [lsort [dict keys $slow_nets]] {
   lassign [dict get $slow_nets $net_name] slew sta_net
   set drivers [get_pins -quiet -of_objects $sta_net -filter "direction == output"]
   if {[llength $drivers] != 1 || [llength [get_ports -quiet -of_objects $sta_net]] > 0} {
-    error "net $net_name has no single cell driver"
+    puts [format "Kept %s: %.1f ps, driven by a port" $net_name $slew]
+    continue
   }
-  lappend plans [list $net_name $slew [get_property $drivers slew_max] [sta::sta_to_db_net $sta_net]]
+  if {[[[sta::sta_to_db_inst [get_cells -of_objects $drivers]] getMaster] getType] ne "CORE"} {
+    puts [format "Kept %s: %.1f ps, driven by a hardened block" $net_name $slew]
+    continue
+  }
+  set driver_slew [get_property $drivers slew_max]
+  if {$slew <= $target && $slew - $driver_slew <= $wire_limit} {
+    continue
+  }
+  lappend plans [list $net_name $slew $driver_slew [sta::sta_to_db_net $sta_net]]
 }
 
 set count 0
