@@ -42,26 +42,26 @@ lie at the mouth of the channel between the two west partitions, at least
 ``clk`` and ``hclk`` must come from sources that the SoC treats as
 asynchronous. Each enters at its pin and is balanced inside the subsystem,
 so the SoC sees one clock pin with the insertion delay below, measured from
-the pin to the registers on the final layout (run 06). The SoC's tree
+the pin to the registers on the final layout (run 07). The SoC's tree
 should arrive at the pin early by this delay where it must align the
 subsystem's registers with its own.
 
 ========= ======= ============= ============= ============= ================
 Clock     Corner  Minimum (ps)  Mean (ps)     Maximum (ps)  Sinks
 ========= ======= ============= ============= ============= ================
-clk       slow    295.2         322.8         350.0         5,864 top registers
-clk       slow    288.7         343.6         390.7         partitions' registers
-clk       fast    190.4         205.9         228.8         5,864 top registers
-clk       fast    196.0         228.0         263.3         partitions' registers
-hclk      slow    76.8          78.6          80.1          94 registers
-hclk      fast    43.9          45.9          47.5          94 registers
+clk       slow    296.2         323.7         350.9         5,864 top registers
+clk       slow    290.0         344.6         389.5         partitions' registers
+clk       fast    190.8         206.2         228.7         5,864 top registers
+clk       fast    197.0         228.8         262.5         partitions' registers
+hclk      slow    78.0          79.7          81.2          94 registers
+hclk      fast    44.4          46.3          47.9          94 registers
 ========= ======= ============= ============= ============= ================
 
 The partitions' registers are counted with the insertion delay that their
 own views give (210.1 ps mean at SS and 134.2 ps at FF from the partition's
 clock pin), and the top's tree is balanced to it. The flow times the top at
-the slow and fast corners only, so no typical figure is given. In run 06
-the top's registers arrive 20.8 ps (SS) and 22.1 ps (FF) before the
+the slow and fast corners only, so no typical figure is given. In run 07
+the top's registers arrive 20.9 ps (SS) and 22.6 ps (FF) before the
 partitions' registers on the mean, after both ECO rounds upsized one trunk
 buffer that drives a clock gate.
 
@@ -146,7 +146,7 @@ the built grid by ``scripts/bump_points.tcl``.
 
 The static IR-drop limit of 2.5% per rail is shared as 0.5% inside each
 partition and 2.0% at the top. The figures below are from the workload
-power at the typical corner (run 06). They rest on the SRAMs' estimated
+power at the typical corner (run 07). They rest on the SRAMs' estimated
 power and typical-only views, so they are estimates. At the top, the
 analysis draws each partition's current at the middle of each of its M5
 supply pins, which overstates the drop at the partition's own terminal
@@ -212,18 +212,9 @@ out of the SRAM macros) are estimates.
 9 Open Items
 ============
 
-The subsystem is not signed off. The items below are open in run 06, each
-with its figure and cause in the pending list of the sign-off
-configuration or in the run record.
-
-* Partition slew: the 80 loads of one net in the stage-5 multiplier reach
-  322 ps at SS (3 pins) and 336 ps at FF (18 pins) against 320 ps, because
-  the ECO rounds repair slew without the routed wires.
-* Levels: the top's sign-off waits for the partition's.
-* Record: the top's figures of run 06 are not yet in the sign-off record,
-  so its later runs fail the record check against run 05's figures.
-
-Setup, hold, flat timing of all four instances, static drop, DRC and LVS
-meet at both levels in run 06. The timing, power and IR figures that
-involve the SRAM macros rest on their typical-only views and estimated
-power, so they are estimates.
+Both levels are signed off in run 07, and flat timing of all four
+instances meets with budget version 2. The timing, power and IR figures
+that involve the SRAM macros rest on their typical-only views and
+estimated power, so they are estimates. The hand-off set of run 07 was not
+gathered and read back by ``make views``, and no release run was made on
+it.

@@ -32,6 +32,8 @@ Run   Commit     Level            Stage reached   WNS (ps)  TNS (ps) Hold   Over
 05b   365b699    chest            sign-off        -82.1     -1660.9  +10.0  0         0     5,782
 06    f69414a    chest_partition  sign-off        +12.0     0        +6.0   0         0     8,202
 06    f69414a    chest            sign-off        +7.9      0        +9.5   0         0     5,789
+07    0028b50    chest_partition  sign-off        +12.2     0        +6.0   0         0     8,203
+07    0028b50    chest            sign-off        +7.4      0        +10.0  0         0     5,797
 ===== ========== ================ =============== ========= ======== ====== ========= ===== ==========
 
 Run 03 repeats run 02 with the signal layers set in the floorplan (M2 to
@@ -71,3 +73,6 @@ Records:
   ECO rounds that start again on a pin without access point, sign-off of
   both levels, flat timing (``06_flat_timing/``) and release 1.0. Report
   excerpts are in ``06_reports/``.
+* ``07_closure.rst``: the load split after the last ECO round at both
+  levels, sign-off PASS of both levels and flat timing
+  (``07_flat_timing/``). Report excerpts are in ``07_reports/``.

@@ -1,30 +1,30 @@
 name,figure,value
 chest,bench_subband_cycles,640
 chest,bench_symbol_cycles,34293
-chest,cell_area_um2,5781.98
+chest,cell_area_um2,5797.34
 chest,core_area_um2,93288.7
 chest,die_area_um2,93288.7
 chest,excepted_endpoints,356
 chest,exceptions,16
-chest,hold_slack_ns,0.010011
+chest,hold_slack_ns,0.01001
 chest,max_delays_ns,0.8138
 chest,period_ns,0.8138
-chest,power_mw,261.485
-chest,setup_slack_ns,-0.082139
+chest,power_mw,263.26
+chest,setup_slack_ns,0.007423
 chest,synth_cells,41241
 chest,timed_endpoints,25866
-chest,wire_length_um,310884
+chest,wire_length_um,313577
 chest_partition,bench_subband_cycles,640
 chest_partition,bench_symbol_cycles,34293
-chest_partition,cell_area_um2,8201.85
+chest_partition,cell_area_um2,8202.9
 chest_partition,core_area_um2,17934.6
 chest_partition,die_area_um2,17934.6
 chest_partition,excepted_endpoints,0
 chest_partition,exceptions,4
 chest_partition,hold_slack_ns,0.006034
 chest_partition,period_ns,0.8138
-chest_partition,power_mw,53.6704
-chest_partition,setup_slack_ns,0.012046
+chest_partition,power_mw,53.6683
+chest_partition,setup_slack_ns,0.012162
 chest_partition,synth_cells,65026
 chest_partition,timed_endpoints,18572
-chest_partition,wire_length_um,317789
+chest_partition,wire_length_um,317764
