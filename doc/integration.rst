@@ -184,7 +184,7 @@ UEs below six PRBs use table sequences (interface specification, section
 =======
 
 ``make views`` gathers the delivered views in ``build/views`` and reads each
-back with ``scripts/check_views.sh``, which passed on the views of run 06.
+back with ``scripts/check_views.sh``, which passed on the views of run 07.
 They are listed below.
 
 ==================================== ============================================================
@@ -215,6 +215,5 @@ out of the SRAM macros) are estimates.
 Both levels are signed off in run 07, and flat timing of all four
 instances meets with budget version 2. The timing, power and IR figures
 that involve the SRAM macros rest on their typical-only views and
-estimated power, so they are estimates. The hand-off set of run 07 was not
-gathered and read back by ``make views``, and no release run was made on
-it.
+estimated power, so they are estimates. ``make views`` gathered the hand-off set of run 07 and read it back. No
+release run was made on it.

@@ -165,8 +165,9 @@ Within the second make, every project check passed: scan shift through the
 4 partition chains and the top's 20 chains, the four-state reset check (11
 of 11), SLVT share (0.7% and 0.6%), the partition's routed utilization
 (53.91%), the outline and channels (channel 10.78 um), and the broadcast
-and refit latencies (refit 11 cycles). ``make views`` and ``signoff run
---release`` were not run on this run's databases.
+and refit latencies (refit 11 cycles). After the make, ``make views`` gathered the hand-off set and read every
+view back (PASS). ``signoff run --release`` was not run on this run's
+databases.
 
 7 Open Items
 ============

@@ -103,4 +103,4 @@ and a rebuild at another count is not compared.
 `make views` gathers the hand-off set: the subsystem GDS, the partition's LEF abstract, its Liberty views at
 the slow, typical and fast corners (each written in a session of its own), the netlists and SPEF of both
 levels, the written SDC of both levels and modes, and `constraints/` with both budget versions.
-`doc/integration.rst`, section 8, describes each. `make views` read every view of run 06 back and passed; it was not run on run 07's views.
+`doc/integration.rst`, section 8, describes each. `make views` read every view of run 07 back and passed (commit `77c47b1`).
