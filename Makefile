@@ -9,10 +9,16 @@ SHELL          := /bin/bash
 
 FLOW_HOME      ?= /opt/orfs/flow
 PLATFORM_DIR   := $(FLOW_HOME)/platforms/asap7
-# The thread count is left out of the stage keys. Global placement, repair
-# and detailed placement of the partition gave the same cells, masters and
-# locations at 4 and at 8 threads, and repair gave them again on a second
-# run at 8.
+# Each stage runs at a thread count of its own, fixed here and part of its
+# key, so that a clean build gives the released databases again. The top's
+# placement gave another database at 10 threads than at 4, so no count is
+# taken from the command line. The top's placement stages run at 4, beside
+# the partition's routing at 10.
+override P_THREADS       := 10
+override T_THREADS       := 10
+override T_PLACE_THREADS := 4
+override T_PLACE_STAGES  := 3_1_global_place.odb 3_3_repair.odb 3_4_detail_place.odb
+# Threads of the scripts outside the stages (sign-off checks, views)
 THREADS        ?= 4
 BUILD          := build/flow
 KEY            := flow/stage_key.sh
@@ -54,7 +60,7 @@ export QT_QPA_PLATFORM := offscreen
 OPENROAD       = openroad -no_init -no_splash -exit
 ORFS           = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                    DESIGN_CONFIG=$(CURDIR)/flow/synth.mk WORK_HOME=$(CURDIR)/$(BUILD)/orfs \
-                   NUM_CORES=$(THREADS) ABC_CLOCK_PERIOD_IN_PS=$(CLOCK_PERIOD) \
+                   ABC_CLOCK_PERIOD_IN_PS=$(CLOCK_PERIOD) \
                    DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
 .PHONY: all synth-partition place-partition abstract-partition ci-partition \
@@ -70,14 +76,16 @@ all: views-partition views-top
 # A SCRIPT ending in .sh runs as a program, any other in OpenROAD.
 # A stage reruns only when the content key of its script, input, extra files
 # or settings changes, not when a fresh checkout gives the files new dates.
+stage_threads = $(if $(filter chest,$(1)),$(if $(filter $(T_PLACE_STAGES),$(2)),$(T_PLACE_THREADS),$(T_THREADS)),$(P_THREADS))
+
 define stage
 $(BUILD)/$(1)/keys/$(2).key: $(4) $(5) FORCE
-	@$(KEY) $$@ '$(TOOLS) $(VT_LIST) $(DONT_USE_CELLS) $(CORNERS) $(PLACE_DENSITY) $(6)' flow/$(3) flow/setup.tcl $(4) $(5)
+	@$(KEY) $$@ '$(TOOLS) $(VT_LIST) $(DONT_USE_CELLS) $(CORNERS) $(PLACE_DENSITY) THREADS=$(call stage_threads,$(1),$(2)) $(6)' flow/$(3) flow/setup.tcl $(4) $(5)
 
 $(BUILD)/$(1)/$(2): $(BUILD)/$(1)/keys/$(2).key
 	@mkdir -p $(dir $(BUILD)/$(1)/logs/$(2)) $(dir $(BUILD)/$(1)/$(2))
 	@echo "== $(1) $(2)"
-	@SECONDS=0; env IN=$(4) OUT=$$@.tmp $(6) $(if $(filter %.sh,$(3)),flow/$(3),$(OPENROAD) flow/$(3)) > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
+	@SECONDS=0; env IN=$(4) OUT=$$@.tmp THREADS=$(call stage_threads,$(1),$(2)) $(6) $(if $(filter %.sh,$(3)),flow/$(3),$(OPENROAD) flow/$(3)) > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
 	  || { tail -n 20 $(BUILD)/$(1)/logs/$(2).log; exit 1; }; \
 	  echo "   $(1) $(2): $$$${SECONDS} s"
 	@mv $$@.tmp $$@
@@ -93,12 +101,12 @@ P_LIBS         := $(foreach m,$(PARTITION_MACROS),$(LIB_NLDM)/$(m).lib)
 P_ENV          := SDC=$(CURDIR)/$(PARTITION_SDC) MACRO_LIBS="$(P_LIBS)" MACRO_LEFS="$(P_LEFS)"
 
 $(P)/keys/1_synth.key: $(PARTITION_RTL) $(PARTITION_SDC) flow/synth.mk FORCE
-	@$(KEY) $@ "$(TOOLS) $(VT_LIST) $(DONT_USE_CELLS) $(CLOCK_PERIOD)" $(PARTITION_RTL) $(PARTITION_SDC) flow/synth.mk
+	@$(KEY) $@ "$(TOOLS) $(VT_LIST) $(DONT_USE_CELLS) $(CLOCK_PERIOD) THREADS=$(P_THREADS)" $(PARTITION_RTL) $(PARTITION_SDC) flow/synth.mk
 
 $(P)/1_synth.v: $(P)/keys/1_synth.key
 	@mkdir -p $(P)/logs $(P)/reports
 	@echo "== chest_partition 1_synth.v"
-	@SECONDS=0; $(ORFS) DESIGN_NAME=chest_partition FLOW_VARIANT=partition \
+	@SECONDS=0; $(ORFS) NUM_CORES=$(P_THREADS) DESIGN_NAME=chest_partition FLOW_VARIANT=partition \
 	  VERILOG_FILES="$(abspath $(PARTITION_RTL))" SDC_FILE=$(abspath $(PARTITION_SDC)) \
 	  ADDITIONAL_LEFS="$(P_LEFS)" ADDITIONAL_LIBS="$(P_LIBS)" \
 	  do-yosys-canonicalize do-yosys > $(P)/logs/1_synth.log 2>&1 \
@@ -213,12 +221,12 @@ T_ENV          := SDC=$(CURDIR)/$(TOP_SDC) MACRO_LIBS="$(T_LIBS)" MACRO_LEFS="$(
 # abstract at the floorplan. The front end still elaborates the partition's
 # own modules, so it is given their macros as well.
 $(T)/keys/1_synth.key: $(RTL) $(TOP_SDC) flow/synth.mk FORCE
-	@$(KEY) $@ "$(TOOLS) $(VT_LIST) $(DONT_USE_CELLS) $(CLOCK_PERIOD)" $(RTL) $(TOP_SDC) flow/synth.mk
+	@$(KEY) $@ "$(TOOLS) $(VT_LIST) $(DONT_USE_CELLS) $(CLOCK_PERIOD) THREADS=$(T_THREADS)" $(RTL) $(TOP_SDC) flow/synth.mk
 
 $(T)/1_synth.v: $(T)/keys/1_synth.key
 	@mkdir -p $(T)/logs $(T)/reports
 	@echo "== chest 1_synth.v"
-	@SECONDS=0; $(ORFS) DESIGN_NAME=chest FLOW_VARIANT=top \
+	@SECONDS=0; $(ORFS) NUM_CORES=$(T_THREADS) DESIGN_NAME=chest FLOW_VARIANT=top \
 	  VERILOG_FILES="$(abspath $(RTL))" SDC_FILE=$(abspath $(TOP_SDC)) \
 	  ADDITIONAL_LEFS="$(T_LEFS)" ADDITIONAL_LIBS="$(sort $(T_LIBS) $(P_LIBS))" \
 	  SYNTH_BLACKBOXES=chest_partition \
@@ -325,7 +333,7 @@ views: views-partition views-top
 # steps need only the partition, so with make -j2 they run while the top is
 # built.
 REPORTS        := build/reports
-SIGNOFF_JOBS   ?= $(THREADS)
+override SIGNOFF_JOBS := 5
 
 define signoff_steps
 	@mkdir -p $(REPORTS)
