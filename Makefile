@@ -260,8 +260,12 @@ T_FINAL_ENV    := SDC=$(CURDIR)/$(TOP_SDC) MACRO_LIBS="$(T_LIBS)" MACRO_LEFS="$(
                   BLOCK_LIBS="slow $(CURDIR)/$(PF)/chest_partition_slow.lib fast $(CURDIR)/$(PF)/chest_partition_fast.lib" \
                   BLOCK_LATENCY_FILES="$(CURDIR)/$(PF)/chest_partition_slow.latency $(CURDIR)/$(PF)/chest_partition_fast.latency"
 
+# The port registers are balanced in the clock-tree stage, and checked
+# after each ECO round and at the end (flow/port_skew.tcl).
+T_SKEW_FILES   := flow/port_registers.tcl $(TOP_SDC) $(T_FINAL_BLOCKS)
+
 $(eval $(call stage,chest,3_5_scan.odb,scan_stitch.tcl,$(T)/3_4_detail_place.odb,,SCAN_CHAINS="clk {16 17 18} hclk {19}"))
-$(eval $(call stage,chest,4_1_cts.odb,cts_top.tcl,$(T)/3_5_scan.odb,$(TOP_SDC) $(T_FINAL_BLOCKS) scripts/clock_report.tcl,$(T_FINAL_ENV) HOLD_MARGIN=$(T_HOLD_MARGIN)))
+$(eval $(call stage,chest,4_1_cts.odb,cts_top.tcl,$(T)/3_5_scan.odb,$(TOP_SDC) $(T_FINAL_BLOCKS) scripts/clock_report.tcl flow/port_registers.tcl,$(T_FINAL_ENV) HOLD_MARGIN=$(T_HOLD_MARGIN)))
 $(eval $(call stage,chest,5_1_global_route.odb,global_route.tcl,$(T)/4_1_cts.odb,$(TOP_SDC) $(T_FINAL_BLOCKS) $(ROUTE_FILES),$(T_FINAL_ENV) HOLD_MARGIN=$(T_HOLD_MARGIN) SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7))
 $(eval $(call stage,chest,5_2_detail_route.odb,detail_route.tcl,$(T)/5_1_global_route.odb,,SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7))
 $(eval $(call stage,chest,5_2_detail_route.spef,extract.tcl,$(T)/5_2_detail_route.odb,,))
@@ -271,16 +275,20 @@ $(eval $(call stage,chest,5_3_eco.odb,eco.sh,$(T)/5_2_detail_route.odb,flow/eco.
 # upsizing a clock buffer, and the final read gave -82.1 ps on paths that
 # legalization and the new routes had lengthened.
 $(eval $(call stage,chest,5_3_eco.spef,extract.tcl,$(T)/5_3_eco.odb,,))
-$(eval $(call stage,chest,5_4_eco.odb,eco.sh,$(T)/5_3_eco.odb,flow/eco.tcl $(TOP_SDC) $(T_FINAL_BLOCKS) $(T)/5_3_eco.spef flow/report.tcl,$(T_FINAL_ENV) HOLD_MARGIN=$(T_HOLD_MARGIN) SPEF=$(T)/5_3_eco.spef SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7))
+$(eval $(call stage,chest,5_3_eco.skew,port_skew.tcl,$(T)/5_3_eco.odb,$(T_SKEW_FILES) $(T)/5_3_eco.spef,$(T_FINAL_ENV) SPEF=$(CURDIR)/$(T)/5_3_eco.spef))
+$(eval $(call stage,chest,5_4_eco.odb,eco.sh,$(T)/5_3_eco.odb,flow/eco.tcl $(TOP_SDC) $(T_FINAL_BLOCKS) $(T)/5_3_eco.spef flow/report.tcl $(T)/5_3_eco.skew,$(T_FINAL_ENV) HOLD_MARGIN=$(T_HOLD_MARGIN) SPEF=$(T)/5_3_eco.spef SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7))
 # The reference and table nets are split where their wire trees add more
 # than 150 ps of slew to their drivers' (run 07: -43.6 ps on the rotator
 # behind a 110-pin net at 253 ps).
 $(eval $(call stage,chest,5_4_eco.spef,extract.tcl,$(T)/5_4_eco.odb,,))
-$(eval $(call stage,chest,5_5_split.odb,route_retry.sh,$(T)/5_4_eco.odb,flow/split_loads.tcl $(TOP_SDC) $(T_FINAL_BLOCKS) $(T)/5_4_eco.spef flow/report.tcl,$(T_FINAL_ENV) ROUTE_SCRIPT=split_loads.tcl SPLIT_WIRE_PS=150 SPEF=$(T)/5_4_eco.spef SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7))
+$(eval $(call stage,chest,5_4_eco.skew,port_skew.tcl,$(T)/5_4_eco.odb,$(T_SKEW_FILES) $(T)/5_4_eco.spef,$(T_FINAL_ENV) SPEF=$(CURDIR)/$(T)/5_4_eco.spef))
+$(eval $(call stage,chest,5_5_split.odb,route_retry.sh,$(T)/5_4_eco.odb,flow/split_loads.tcl $(TOP_SDC) $(T_FINAL_BLOCKS) $(T)/5_4_eco.spef flow/report.tcl $(T)/5_4_eco.skew,$(T_FINAL_ENV) ROUTE_SCRIPT=split_loads.tcl SPLIT_WIRE_PS=150 SPEF=$(T)/5_4_eco.spef SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7))
 $(eval $(call stage,chest,final/chest.odb,final.tcl,$(T)/5_5_split.odb,$(TOP_SDC) $(T_FINAL_BLOCKS) $(ROUTE_FILES),$(T_FINAL_ENV)))
 $(eval $(call stage,chest,final/chest_shift.sdc,views.tcl,$(TF)/chest.odb,$(TF)/chest.spef constraints/chest_shift.sdc $(T_FINAL_BLOCKS),$(T_FINAL_ENV) VIEW=sdc CORNER=slow SPEF=$(CURDIR)/$(TF)/chest.spef BLOCK_LIB=$(CURDIR)/$(PF)/chest_partition_slow.lib SDC=$(CURDIR)/constraints/chest_shift.sdc))
 
 $(TF)/chest.spef $(TF)/chest.def $(TF)/chest.v: $(TF)/chest.odb ;
+
+$(eval $(call stage,chest,final/chest.skew,port_skew.tcl,$(TF)/chest.odb,$(T_SKEW_FILES) $(TF)/chest.spef,$(T_FINAL_ENV) SPEF=$(CURDIR)/$(TF)/chest.spef))
 
 $(eval $(call stage,chest,final/chest.png,picture.tcl,$(TF)/chest.odb,,))
 
@@ -298,7 +306,7 @@ $(TF)/chest.gds: $(T)/keys/gds.key
 synth-top: $(T)/1_synth.v
 place-top: $(T)/3_4_detail_place.odb
 route-top: $(TF)/chest.odb
-views-top: $(TF)/chest_shift.sdc $(TF)/chest.gds $(TF)/chest.png
+views-top: $(TF)/chest_shift.sdc $(TF)/chest.gds $(TF)/chest.png $(TF)/chest.skew
 
 # ----------------------------------------------------------------------------
 # Hand-off set

@@ -44,6 +44,12 @@ arrival that sign-off allows at a register on a port path. Each level may
 use it, so it is charged once on each side. Cell and wire delays carry the
 late derate of 5% for setup and the early derate of 5% for hold.
 
+The clock trees keep a margin of 10 ps inside the offset, so every port
+register must arrive within 30.7 ps of its clock's mean at every corner.
+The top's clock-tree stage balances its port registers to 15 ps on
+estimated wires, and the flow stops when a check after either ECO round
+or on the final database reads more than 30.7 ps.
+
 3 Derivation
 ============
 

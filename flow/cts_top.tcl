@@ -490,8 +490,189 @@ while {$offset > 12.0 && $register_delay < 12} {
 }
 puts "Buffers ahead of the register tree for the partitions: $register_delay"
 
-# The registers moved, and the port budgets with them.
+# ----------------------------------------------------------------------------
+# Clock pin drive
+# ----------------------------------------------------------------------------
+
+# Routed, a trunk buffer gave a clock gate's pin 101 to 107 ps of slew at
+# SS, and the ECO rounds upsized it and moved the mean arrival. Every buffer
+# that drives a clock pin over 45 ps here becomes a BUFx16f, so that the
+# ECO rounds find none over their 60 ps.
+estimate_parasitics -placement
+set upsized {}
+foreach pin [get_pins -quiet -hierarchical */CLK] {
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew <= 45.0} {
+    continue
+  }
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {[string match BUF* $master] && $master ne "BUFx16f_ASAP7_75t_L"} {
+      dict set upsized [get_full_name $cell] [list $master $slew]
+    }
+  }
+}
+dict for {name entry} $upsized {
+  puts [format "Clock buffer %s (%s) upsized, sink slew %.1f ps" $name {*}$entry]
+  replace_cell [get_cells $name] BUFx16f_ASAP7_75t_L
+}
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+
+# Sign-off holds every port register within 5% of the period of its clock's
+# mean arrival at every corner. The tree builder leaves some 50 ps out, so
+# each one beyond the target here is moved to a nearby leaf of the same
+# gate, or given delay buffers ahead of its clock pin.
+source $::env(FLOW_DIR)/port_registers.tcl
 read_sdc $::env(SDC)
+set port_pins [port_register_pins [register_deviations]]
+puts "Port registers: [llength $port_pins]"
+set port_target 15.0
+set port_limit [expr {0.05 * [get_property [get_clocks clk] period] - 10.0}]
+
+# Gate or port above a clock net, through buffers
+proc clock_element {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [lmap bterm [$net getBTerms] {$bterm getName}]
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+# Leaf nets of the registers, with their gating element and driver place
+proc register_leaves {} {
+  set leaves {}
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $leaves $name]} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      lassign [$driver getAvgXY] found x y
+      dict set leaves $name [dict create element [clock_element $net] x $x y $y sinks {}]
+    }
+    dict with leaves $name {
+      lappend sinks [get_full_name $pin]
+    }
+  }
+  return $leaves
+}
+
+# Mean deviation of a leaf's registers at the slow corner, one left out
+proc leaf_deviation {deviations sinks skip} {
+  set total 0.0
+  set count 0
+  foreach sink $sinks {
+    if {$sink eq $skip || ![dict exists $deviations $sink]} {
+      continue
+    }
+    dict for {key deviation} [dict get $deviations $sink] {
+      if {[lindex $key 1] eq "slow"} {
+        set total [expr {$total + $deviation}]
+        incr count
+      }
+    }
+  }
+  return [expr {$count ? $total / $count : ""}]
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set port_moves 0
+set port_buffers 0
+for {set round 1} {$round <= 6} {incr round} {
+  set deviations [register_deviations]
+  set worst [report_port_register_skew $deviations $port_pins]
+  puts [format "Port register round %d: worst %.1f ps" $round $worst]
+  if {$worst <= $port_target} {
+    break
+  }
+  set leaves [register_leaves]
+  set changes 0
+  foreach pin $port_pins {
+    set largest 0.0
+    set slow 0.0
+    dict for {key deviation} [dict get $deviations $pin] {
+      set largest [expr {max($largest, abs($deviation))}]
+      if {[lindex $key 1] eq "slow"} {
+        set slow $deviation
+      }
+    }
+    if {$largest <= $port_target} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin [get_pins $pin]]
+    set net [$iterm getNet]
+    set element [dict get $leaves [$net getName] element]
+    lassign [$iterm getAvgXY] found px py
+
+    # Nearest leaf of the same gate whose registers sit closer to the mean
+    set best ""
+    set best_deviation $slow
+    dict for {name leaf} $leaves {
+      if {$name eq [$net getName] || [dict get $leaf element] ne $element} {
+        continue
+      }
+      set distance [expr {(abs([dict get $leaf x] - $px) + abs([dict get $leaf y] - $py)) / double($dbu)}]
+      if {$distance > 25.0} {
+        continue
+      }
+      set deviation [leaf_deviation $deviations [dict get $leaf sinks] $pin]
+      if {$deviation ne "" && abs($deviation) < abs($best_deviation) - 8.0} {
+        set best $name
+        set best_deviation $deviation
+      }
+    }
+    if {$best ne ""} {
+      $iterm disconnect
+      $iterm connect [$block findNet $best]
+      puts [format "Port register %s moved from %s (%+.1f ps) to %s (%+.1f ps)" \
+        $pin [$net getName] $slow $best $best_deviation]
+      incr port_moves
+      incr changes
+      continue
+    }
+
+    # An early register gets one more buffer ahead of its clock pin
+    if {$slow < 0.0} {
+      set name clkbuf_port_[incr port_buffers]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
+      $buffer setLocation [expr {int($px)}] [expr {int($py)}]
+      $buffer setPlacementStatus PLACED
+      set buffer_net [odb::dbNet_create $block ${name}_net]
+      $buffer_net setSigType CLOCK
+      $iterm disconnect
+      $iterm connect $buffer_net
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $buffer_net
+      puts [format "Port register %s (%+.1f ps) behind %s" $pin $slow $name]
+      incr changes
+    } else {
+      puts [format "Port register %s (%+.1f ps) late, with no earlier leaf" $pin $slow]
+    }
+  }
+  if {!$changes} {
+    break
+  }
+  estimate_parasitics -placement
+  read_sdc $::env(SDC)
+}
+puts "Port registers moved: $port_moves, buffers ahead of port registers: $port_buffers"
 
 report_corner_slacks
 
@@ -547,6 +728,8 @@ write_db $::env(OUT)
 # ----------------------------------------------------------------------------
 
 source [file dirname $::env(FLOW_DIR)]/scripts/clock_report.tcl
+set worst [report_port_register_skew [register_deviations] $port_pins]
+puts [format "Port register skew %.1f ps, limit %.1f ps" $worst $port_limit]
 foreach corner $corners {
   report_checks -path_delay max -scenes $corner -format full_clock_expanded -digits 1
   report_checks -path_delay min -scenes $corner -format full_clock_expanded -digits 1
@@ -555,3 +738,6 @@ report_corner_slacks
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 puts "Hold buffers added: $hold_buffers"
 report_vt_share
+if {$worst > $port_limit} {
+  error [format "port register skew %.1f ps over the %.1f ps limit" $worst $port_limit]
+}
