@@ -40,12 +40,12 @@ tech_lef=$platform/lef/asap7_tech_1x_201209.lef
 corners=(slow typical fast)
 delivered=(chest_partition.lef chest_partition.def chest_partition.v chest_partition.spef
            chest_partition_func.sdc chest_partition_shift.sdc
-           chest.gds chest.v chest.spef chest_func.sdc chest_shift.sdc
+           chest.gds chest.lef chest.def chest.v chest.spef chest_func.sdc chest_shift.sdc
            constraints/chest_partition_func.sdc constraints/chest_partition_shift.sdc
            constraints/chest_partition_func_v1.sdc constraints/chest_partition_shift_v1.sdc
            constraints/chest_func.sdc constraints/chest_shift.sdc)
 for corner in "${corners[@]}"; do
-  delivered+=("chest_partition_$corner.lib")
+  delivered+=("chest_partition_$corner.lib" "chest_$corner.lib")
 done
 missing=()
 for file in "${delivered[@]}"; do
@@ -126,9 +126,9 @@ read_lef $::env(TECH_LEF)
 read_lef $::env(LEF)
 set db [ord::get_db]
 set dbu [[$db getTech] getDbUnitsPerMicron]
-set master [$db findMaster chest_partition]
+set master [$db findMaster $::env(CELL)]
 if {$master eq "NULL"} {
-  puts "PROBLEM no macro chest_partition"
+  puts "PROBLEM no macro $::env(CELL)"
   puts DONE
   exit
 }
@@ -172,9 +172,13 @@ foreach mterm [$master getMTerms] {
     puts "PIN $name [dict get $directions [$mterm getIoType]]"
   }
   set shapes 0
+  set layers {}
   foreach mpin [$mterm getMPins] {
     foreach box [$mpin getGeometry] {
       incr shapes
+      if {[$box getTechLayer] ne "NULL"} {
+        lappend layers [[$box getTechLayer] getName]
+      }
       if {[$box xMin] < 0 || [$box yMin] < 0 || [$box xMax] > $width || [$box yMax] > $height} {
         lappend outside [format "%s %s (%.3f %.3f %.3f %.3f)" $name [[$box getTechLayer] getName] \
           [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
@@ -185,20 +189,37 @@ foreach mterm [$master getMTerms] {
   if {$shapes == 0} {
     puts "PROBLEM pin $name has no shape"
   }
+  puts "LAYERS $name [lsort -unique $layers]"
 }
 if {[llength $outside] > 0} {
   set supply [llength [lsearch -all -regexp $outside {^(VDD|VSS) }]]
   puts [format "PROBLEM %d pin shapes outside the outline (%d of them VDD or VSS), first %s" \
     [llength $outside] $supply [lindex $outside 0]]
 }
+
+# Obstructed layers
+set obstructed {}
+set beyond 0
+foreach box [$master getObstructions] {
+  if {[$box getTechLayer] ne "NULL"} {
+    lappend obstructed [[$box getTechLayer] getName]
+  }
+  if {[$box xMin] < 0 || [$box yMin] < 0 || [$box xMax] > $width || [$box yMax] > $height} {
+    incr beyond
+  }
+}
+puts "OBS [lsort -unique $obstructed]"
+if {$beyond > 0} {
+  puts "PROBLEM $beyond obstruction shapes reach outside the outline"
+}
 puts DONE
 EOF
 
 cat > "$work/read_liberty.tcl" << 'EOF'
 read_liberty $::env(LIBERTY)
-set cells [get_lib_cells -quiet */chest_partition]
+set cells [get_lib_cells -quiet */$::env(CELL)]
 if {[llength $cells] != 1} {
-  puts "PROBLEM [llength $cells] cells chest_partition"
+  puts "PROBLEM [llength $cells] cells $::env(CELL)"
   puts DONE
   exit
 }
@@ -213,11 +234,65 @@ foreach pin [get_lib_pins -of_objects $cell] {
 }
 
 set roles {}
+set clock_roles {}
 foreach arc_set [$cell timing_arc_sets] {
   dict incr roles [$arc_set role]
+  set from [$arc_set from]
+  if {$from ne "NULL"} {
+    dict incr clock_roles [list [$from name] [$arc_set role]]
+  }
 }
 dict for {role count} $roles {
   puts "ARCS $count $role"
+}
+dict for {key count} $clock_roles {
+  puts "FROM [lindex $key 0] $count [lindex $key 1]"
+}
+
+# Paths through one instance of the cell, launched or captured by each clock
+# at its pins. Every data port is constrained against every clock, so an
+# arc is found whichever clock its port is budgeted on.
+if {[info exists ::env(NETLIST)]} {
+  read_verilog $::env(NETLIST)
+  link_design $::env(TOP)
+  foreach name $::env(CLOCK_PORTS) {
+    create_clock -name $name -period 1000 [get_ports $name]
+  }
+  set data_inputs {}
+  foreach port [all_inputs] {
+    if {[get_name $port] ni $::env(CLOCK_PORTS)} {
+      lappend data_inputs $port
+    }
+  }
+  foreach clock [all_clocks] {
+    set_input_delay 0 -clock $clock -add_delay $data_inputs
+    set_output_delay 0 -clock $clock -add_delay [all_outputs]
+  }
+  set instance $::env(INSTANCE)/
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set found {}
+    foreach {kind side filter} {launched max -from captured_setup max -to captured_hold min -to} {
+      set pins {}
+      foreach path_end [find_timing_paths -path_delay $side $filter $clock -group_path_count 100000 -endpoint_path_count 1] {
+        set pin [get_property $path_end [expr {$kind eq "launched" ? "startpoint" : "endpoint"}]]
+        if {[string first $instance [get_full_name $pin]] == 0} {
+          lappend pins [get_full_name $pin]
+        }
+      }
+      set pins [lsort -unique $pins]
+      dict set found $kind $pins
+      if {[llength $pins] > 0} {
+        if {$kind eq "launched"} {
+          report_checks -path_delay $side -from [get_pins [lindex $pins 0]] -digits 1
+        } else {
+          report_checks -path_delay $side -to [get_pins [lindex $pins 0]] -digits 1
+        }
+      }
+    }
+    puts [format "PATHS %s %d %d %d" $name [llength [dict get $found launched]] \
+      [llength [dict get $found captured_setup]] [llength [dict get $found captured_hold]]]
+  }
 }
 puts DONE
 EOF
@@ -243,7 +318,7 @@ run_session() {
   local log=$work/$name.log
   env "$@" timeout "$limit" "$tool" -no_init -no_splash -exit "$work/$script" > "$log" 2>&1
   local status=$?
-  grep -E '^(PORT|PIN|SUPPLY|MACRO|DIE|CELL|ARCS|CLOCKS|DELAYS|PROBLEM|DONE)( |$)' "$log" > "$work/$name.out"
+  grep -E '^(PORT|PIN|SUPPLY|LAYERS|OBS|MACRO|DIE|CELL|ARCS|FROM|PATHS|CLOCKS|DELAYS|PROBLEM|DONE)( |$)' "$log" > "$work/$name.out"
   if [[ $status -eq 124 ]]; then
     problem "$name" "session timed out after $limit s, see $log"
   elif [[ $status -ne 0 ]]; then
@@ -266,12 +341,13 @@ field() {
   awk -v tag="$2" '$1 == tag {$1 = ""; sub(/^ /, ""); print; exit}' "$work/$1.out"
 }
 
-# Pin names and directions against the partition netlist's ports
+# Pin names and directions against a netlist's ports, as the read of its
+# functional SDC listed them
 compare_ports() {
-  local name=$1
-  local ports=$work/chest_partition_func.sdc.ports
+  local name=$1 level=$2
+  local ports=$work/${level}_func.sdc.ports
   if [[ ! -s $ports ]]; then
-    problem "$name" "no ports of chest_partition.v to compare with"
+    problem "$name" "no ports of $level.v to compare with"
     return
   fi
   sort "$ports" > "$work/$name.expected"
@@ -280,7 +356,7 @@ compare_ports() {
     local absent extra
     absent=$(comm -23 "$work/$name.expected" "$work/$name.found" | head -n 5 | paste -sd, -)
     extra=$(comm -13 "$work/$name.expected" "$work/$name.found" | head -n 5 | paste -sd, -)
-    problem "$name" "pins differ from the ports of chest_partition.v (absent: ${absent:-none}; extra: ${extra:-none})"
+    problem "$name" "pins differ from the ports of $level.v (absent: ${absent:-none}; extra: ${extra:-none})"
   fi
 }
 
@@ -325,42 +401,143 @@ for mode in func shift; do
   check_sdc "chest_$mode.sdc" chest.v chest "${cell_libs[@]}" "$views/chest_partition_slow.lib" "${top_macros[@]}"
 done
 
-# Layout abstract
-name=chest_partition.lef
-echo "== $name"
-run_session $name openroad read_lef.tcl TECH_LEF="$tech_lef" LEF="$views/$name" DEF="$views/chest_partition.def"
-read -r class width height <<< "$(field $name MACRO)"
-read -r die_width die_height <<< "$(field $name DIE)"
-if [[ -n ${class:-} ]]; then
-  [[ $class == BLOCK ]] || problem $name "class $class, not BLOCK"
+# Layout abstract of one level, against the die of its DEF and the ports of
+# its netlist
+check_lef() {
+  local level=$1 name=$1.lef
+  local class width height die_width die_height supply
+  echo "== $name"
+  run_session "$name" openroad read_lef.tcl TECH_LEF="$tech_lef" LEF="$views/$name" DEF="$views/$level.def" \
+    CELL="$level"
+  read -r class width height <<< "$(field "$name" MACRO)"
+  read -r die_width die_height <<< "$(field "$name" DIE)"
+  [[ -n ${class:-} ]] || return 1
+  [[ $class == BLOCK ]] || problem "$name" "class $class, not BLOCK"
   if [[ -z ${die_width:-} ]]; then
-    problem $name "no die area in chest_partition.def"
+    problem "$name" "no die area in $level.def"
   elif [[ $width != "$die_width" || $height != "$die_height" ]]; then
-    problem $name "size $width x $height um, die of chest_partition.def $die_width x $die_height um"
+    problem "$name" "size $width x $height um, die of $level.def $die_width x $die_height um"
   fi
-  compare_ports $name
+  compare_ports "$name" "$level"
   for supply in "VDD POWER" "VSS GROUND"; do
-    grep -qx "SUPPLY $supply" "$work/$name.out" || problem $name "no ${supply% *} pin of use ${supply#* }"
+    grep -qx "SUPPLY $supply" "$work/$name.out" || problem "$name" "no ${supply% *} pin of use ${supply#* }"
   done
   echo "   $name: $class $width x $height um, $(grep -c '^PIN ' "$work/$name.out") signal pins"
+}
+
+# Layers of one pin in WORK/NAME.out
+pin_layers() {
+  awk -v pin="$2" '$1 == "LAYERS" && $2 == pin {$1 = ""; $2 = ""; sub(/^ +/, ""); print; exit}' "$work/$1.out"
+}
+
+check_lef chest_partition
+
+# The SoC routes over the subsystem on M8 and M9 wherever its grid leaves a
+# track free, so the grid must stand in the abstract as supply pins on those
+# layers and never as an obstruction. Signal pins are on M4 and M5.
+if check_lef chest; then
+  name=chest.lef
+  for supply in VDD VSS; do
+    layers=$(pin_layers $name $supply)
+    [[ $layers == "M8 M9" ]] || problem $name "$supply pin shapes on ${layers:-no layer}, not M8 and M9"
+  done
+  stray=$(awk '$1 == "PIN" {signal[$2] = 1}
+    $1 == "LAYERS" && ($2 in signal) {for (i = 3; i <= NF; i++) if ($i != "M4" && $i != "M5") print $2, $i}' \
+    "$work/$name.out")
+  [[ -z $stray ]] || problem $name "$(wc -l <<< "$stray") signal pin shapes off M4 and M5, first $(head -n 1 <<< "$stray")"
+  obstructed=" $(field $name OBS) "
+  for layer in M1 M2 M3 M4 M5 M6 M7; do
+    [[ $obstructed == *" $layer "* ]] || problem $name "no obstruction on $layer"
+  done
+  for layer in M8 M9; do
+    [[ $obstructed != *" $layer "* ]] || problem $name "obstruction on $layer, which the SoC routes over"
+  done
+  echo "   $name: supply pins on $(pin_layers $name VDD), obstructions on${obstructed% }"
 fi
 
-# Timing views
+# Timing view of one level at one corner, with the clock-to-output arcs and
+# setup checks of its cell
 # write_timing_model lists the supply ports as plain inputs, so VDD and VSS
 # are left out of the comparison with the netlist.
-for corner in "${corners[@]}"; do
-  name=chest_partition_$corner.lib
+check_lib() {
+  local level=$1 corner=$2
+  shift 2
+  local name=${level}_$corner.lib
+  local setup clock_to_output
   echo "== $name"
-  run_session "$name" sta read_liberty.tcl LIBERTY="$views/$name"
-  [[ -n $(field "$name" CELL) ]] || continue
+  run_session "$name" sta read_liberty.tcl LIBERTY="$views/$name" CELL="$level" "$@"
+  [[ -n $(field "$name" CELL) ]] || return 1
   sed -i -E '/^PIN (VDD|VSS) /d' "$work/$name.out"
-  compare_ports "$name"
+  compare_ports "$name" "$level"
   setup=$(awk '$1 == "ARCS" && $3 == "setup" {print $2}' "$work/$name.out")
   clock_to_output=$(awk '$1 == "ARCS" && $0 ~ / Reg Clk to Q$/ {print $2}' "$work/$name.out")
   [[ -n $setup ]] || problem "$name" "no setup check"
   [[ -n $clock_to_output ]] || problem "$name" "no clock-to-output arc"
   echo "   $name: $(grep -c '^PIN ' "$work/$name.out") pins, ${setup:-0} setup checks," \
        "${clock_to_output:-0} clock-to-output arcs"
+}
+
+for corner in "${corners[@]}"; do
+  check_lib chest_partition "$corner"
+done
+
+# The subsystem's model is also read on a small netlist with one instance of
+# it, whose ports are those of chest.v.
+awk '/^[[:space:]]*module[[:space:]]+chest[[:space:](]/ {inside = 1; next}
+  inside && /^[[:space:]]*endmodule/ {exit}
+  inside && $1 ~ /^(input|output|inout)$/ {
+    line = $0
+    sub(/;.*/, "", line)
+    sub(/^[[:space:]]*(input|output|inout)/, "", line)
+    range = ""
+    if (match(line, /\[[^]]*\]/)) {
+      range = substr(line, RSTART, RLENGTH) " "
+      line = substr(line, RSTART + RLENGTH)
+    }
+    count = split(line, names, /[[:space:],]+/)
+    for (i = 1; i <= count; i++) {
+      if (names[i] != "") {
+        ports[++total] = names[i]
+        declarations = declarations "  " $1 " " range names[i] ";\n"
+      }
+    }
+  }
+  END {
+    if (total == 0) exit 1
+    printf "module chest_soc ("
+    for (i = 1; i <= total; i++) printf "%s%s", (i > 1 ? ", " : ""), ports[i]
+    printf ");\n%s  chest u_chest (", declarations
+    for (i = 1; i <= total; i++) printf "%s.%s(%s)", (i > 1 ? ", " : ""), ports[i], ports[i]
+    printf ");\nendmodule\n"
+  }' "$views/chest.v" > "$work/chest_soc.v" || problem chest.v "no ports of module chest found"
+
+# Every arc of the model is relative to clk or hclk, and each clock must
+# have setup and hold checks and clock-to-output arcs at its pin, both in
+# the cell and in the netlist's timing.
+for corner in "${corners[@]}"; do
+  name=chest_$corner.lib
+  check_lib chest "$corner" NETLIST="$work/chest_soc.v" TOP=chest_soc INSTANCE=u_chest CLOCK_PORTS="clk hclk" \
+    || continue
+  for clock in clk hclk; do
+    summary=""
+    for role in setup hold "Reg Clk to Q"; do
+      count=$(awk -v clock=$clock -v role="$role" \
+        '$1 == "FROM" && $2 == clock {text = $0; sub(/^FROM [^ ]+ [0-9]+ /, "", text); if (text == role) print $3}' \
+        "$work/$name.out")
+      [[ -n $count ]] || problem "$name" "no $role arc of $clock"
+      summary+="${count:-0} $role, "
+    done
+    read -r launched captured_setup captured_hold \
+      <<< "$(awk -v clock=$clock '$1 == "PATHS" && $2 == clock {print $3, $4, $5}' "$work/$name.out")"
+    if [[ ! ${launched:-} =~ ^[0-9]+$ || ! ${captured_setup:-} =~ ^[0-9]+$ || ! ${captured_hold:-} =~ ^[0-9]+$ ]]; then
+      problem "$name" "paths of $clock through u_chest not read"
+      continue
+    fi
+    [[ $launched -gt 0 ]] || problem "$name" "no path launched by $clock at u_chest"
+    [[ $captured_setup -gt 0 && $captured_hold -gt 0 ]] || problem "$name" "no setup or no hold path captured by $clock at u_chest"
+    echo "   $name: $clock arcs ${summary%, }; paths at u_chest: $launched launched," \
+         "$captured_setup setup and $captured_hold hold captured"
+  done
 done
 
 # ----------------------------------------------------------------------------

@@ -34,14 +34,16 @@ CASES=$work "${openroad[@]}" $cases/make_cases.tcl > "$work/make_cases.log" 2>&1
 echo "not a database" > "$work/corrupt.odb"
 
 # View sets
-# The views check needs no built flow. make_views.tcl writes a small set
-# under the hand-off names, the repository's constraint set is added, and
-# each copy breaks one view.
+# The views check needs no built flow. make_views.tcl and make_top_views.tcl
+# write a small set under the hand-off names, the repository's constraint
+# set is added, and each copy breaks one view.
 VIEWS=$work/views_good "${openroad[@]}" $cases/make_views.tcl > "$work/make_views.log" 2>&1 \
   || fail "view set not written, see $work/make_views.log"
+VIEWS=$work/views_good "${openroad[@]}" $cases/make_top_views.tcl > "$work/make_top_views.log" 2>&1 \
+  || fail "top views not written, see $work/make_top_views.log"
 mkdir -p "$work/views_good/constraints"
 cp constraints/*.sdc "$work/views_good/constraints/"
-for broken in pin_outside sourced_sdc unknown_port missing_lib; do
+for broken in pin_outside sourced_sdc unknown_port missing_lib top_obstruction top_supply top_arcs top_truncated; do
   cp -r "$work/views_good" "$work/views_$broken"
 done
 awk '/^  PIN clk$/ {inside = 1} inside && $1 == "RECT" {$2 += 20; $4 += 20} /^  END clk$/ {inside = 0} {print}' \
@@ -49,6 +51,10 @@ awk '/^  PIN clk$/ {inside = 1} inside && $1 == "RECT" {$2 += 20; $4 += 20} /^  
 sed -i '1i source /opt/signoff/sdc.tcl' "$work/views_sourced_sdc/chest_partition_func.sdc"
 echo 'set_false_path -from [get_ports {d_in[2]}]' >> "$work/views_unknown_port/chest_func.sdc"
 rm "$work/views_missing_lib/chest_partition_fast.lib"
+sed -i '/^  OBS$/a\    LAYER M8 ;\n      RECT  0 0 25.92 21.6 ;' "$work/views_top_obstruction/chest.lef"
+sed -i '/^  PIN VSS$/,/^  END VSS$/s/LAYER M9 ;/LAYER M7 ;/' "$work/views_top_supply/chest.lef"
+sed -i 's/related_pin : "hclk"/related_pin : "clk"/' "$work/views_top_arcs/chest_fast.lib"
+head -c 4000 "$work/views_good/chest_slow.lib" > "$work/views_top_truncated/chest_slow.lib"
 
 # Each row gives the check, its input and the verdict expected, which is
 # PASS or the start of the FAIL line. An input of - leaves DATABASE unset.
@@ -89,6 +95,10 @@ expectations=(
   "check_views.sh        views_sourced_sdc       FAIL: chest_partition_func.sdc"
   "check_views.sh        views_unknown_port      FAIL: chest_func.sdc"
   "check_views.sh        views_missing_lib       FAIL: missing or empty in"
+  "check_views.sh        views_top_obstruction   FAIL: chest.lef"
+  "check_views.sh        views_top_supply        FAIL: chest.lef"
+  "check_views.sh        views_top_arcs          FAIL: chest_fast.lib"
+  "check_views.sh        views_top_truncated     FAIL: chest_slow.lib"
 )
 
 # Runs

@@ -4,8 +4,9 @@
 
 # Usage: VIEWS=folder openroad -no_init -no_splash -exit tests/cases/checks/make_views.tcl
 # Writes a view set under the hand-off names into VIEWS, from a partition
-# of two flip-flops and a top with one instance of it. The constraint set
-# is not written here.
+# of two flip-flops and a top with one instance of it and a flip-flop on
+# hclk. The constraint set and the top's own LEF and timing views are not
+# written here (make_top_views.tcl).
 
 set views $::env(VIEWS)
 file mkdir $views
@@ -99,21 +100,30 @@ foreach corner {slow typical fast} {
 # Top
 # ----------------------------------------------------------------------------
 
-write_text chest.v {module chest (clk, scan_en, d_in, d_out);
+write_text chest.v {module chest (clk, hclk, scan_en, d_in, d_out, h_in, h_out);
   input clk;
+  input hclk;
   input scan_en;
   input [1:0] d_in;
   output [1:0] d_out;
+  input h_in;
+  output h_out;
   chest_partition u_partition0 (.clk(clk), .scan_en(scan_en), .d_in(d_in), .d_out(d_out));
+  DFFHQNx1_ASAP7_75t_R h_bit (.CLK(hclk), .D(h_in), .QN(h_out));
 endmodule
 }
 
 set top_sdc {current_design chest
 create_clock -name clk -period PERIOD [get_ports {clk}]
+create_clock -name hclk -period 2034.5000 [get_ports {hclk}]
 set_input_delay 200.0000 -clock [get_clocks {clk}] -max [get_ports {d_in[0] d_in[1] scan_en}]
 set_input_delay 0.0000 -clock [get_clocks {clk}] -min [get_ports {d_in[0] d_in[1] scan_en}]
 set_output_delay 200.0000 -clock [get_clocks {clk}] -max [get_ports {d_out[0] d_out[1]}]
 set_output_delay 0.0000 -clock [get_clocks {clk}] -min [get_ports {d_out[0] d_out[1]}]
+set_input_delay 400.0000 -clock [get_clocks {hclk}] -max [get_ports {h_in}]
+set_input_delay 0.0000 -clock [get_clocks {hclk}] -min [get_ports {h_in}]
+set_output_delay 400.0000 -clock [get_clocks {hclk}] -max [get_ports {h_out}]
+set_output_delay 0.0000 -clock [get_clocks {hclk}] -min [get_ports {h_out}]
 }
 write_text chest_func.sdc [string map {PERIOD 813.8000} $top_sdc]
 write_text chest_shift.sdc [string map {PERIOD 10000.0000} $top_sdc]
