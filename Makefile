@@ -309,18 +309,33 @@ route-top: $(TF)/chest.odb
 views-top: $(TF)/chest_shift.sdc $(TF)/chest.gds $(TF)/chest.png $(TF)/chest.skew
 
 # ----------------------------------------------------------------------------
+# Subsystem hand-off views
+# ----------------------------------------------------------------------------
+
+# The SoC places chest twice, so the subsystem gets an abstract and a timing
+# model of its own. Each corner is written in a session of its own, from
+# the top's SPEF and the partition's final view of the same corner.
+T_VIEW_ENV     := SDC=$(CURDIR)/$(TOP_SDC) MACRO_LIBS="$(T_LIBS)" SPEF=$(CURDIR)/$(TF)/chest.spef
+T_VIEWS        := $(TF)/chest.lef $(foreach corner,slow typical fast,$(TF)/chest_$(corner).lib)
+
+$(eval $(call stage,chest,final/chest.lef,views_top.tcl,$(TF)/chest.odb,,VIEW=lef))
+$(foreach corner,slow typical fast,$(eval $(call stage,chest,final/chest_$(corner).lib,views_top.tcl,$(TF)/chest.odb,$(TOP_SDC) $(TF)/chest.spef $(PF)/chest_partition_$(corner).lib,$(T_VIEW_ENV) VIEW=lib CORNER=$(corner) BLOCK_LIB=$(CURDIR)/$(PF)/chest_partition_$(corner).lib)))
+
+views-top: $(T_VIEWS)
+
+# ----------------------------------------------------------------------------
 # Hand-off set
 # ----------------------------------------------------------------------------
 
 # The delivered files are gathered in one folder and read back from there.
-# The partition DEF goes along because the LEF's size is checked against
-# its die.
+# The DEFs of both levels go along because each LEF's size is checked
+# against its die.
 VIEWS          := build/views
-VIEW_FILES     := $(TF)/chest.gds $(PF)/chest_partition.lef \
+VIEW_FILES     := $(TF)/chest.gds $(T_VIEWS) $(PF)/chest_partition.lef \
                   $(foreach corner,slow typical fast,$(PF)/chest_partition_$(corner).lib) \
                   $(PF)/chest_partition.v $(TF)/chest.v $(P_SPEF) $(TF)/chest.spef \
                   $(PF)/chest_partition_func.sdc $(PF)/chest_partition_shift.sdc \
-                  $(TF)/chest_func.sdc $(TF)/chest_shift.sdc $(PF)/chest_partition.def
+                  $(TF)/chest_func.sdc $(TF)/chest_shift.sdc $(PF)/chest_partition.def $(TF)/chest.def
 
 views: views-partition views-top
 	@rm -rf $(VIEWS)

@@ -106,6 +106,10 @@ foreach line [split $constraints \n] {
 close $file
 read_sdc $sdc_without_driver
 
+# The SDC's port loads come after the parasitics, and are timed only once
+# the SPEF is read again.
+read_spef $::env(SPEF)
+
 # ----------------------------------------------------------------------------
 # Timing model
 # ----------------------------------------------------------------------------
