@@ -94,9 +94,10 @@ what is missing.
 | `make views` | both levels, the hand-off set gathered in `build/views` and each view read back by `scripts/check_views.sh` |
 | `make -j2 signoff` | both levels, `signoff run` at each level with `--record`, and the project's own checks; `signoff-partition` and `signoff-top` run one level's steps |
 
-Stages rerun only when the content of their inputs changes. Runs 06 and 07 used 10 threads (`THREADS=10`) for the
-partition and the top's routing and 4 for the top's placement; the thread count is left out of the stage keys,
-and a rebuild at another count is not compared.
+Stages rerun only when the content of their inputs changes. Each stage's thread count is fixed in the
+Makefile and is part of its key: 10 for the partition and for the top from its clock tree on, and 4 for the
+top's three placement stages, which gave another database at 10. Sign-off runs at 5 jobs. A count given on
+the command line changes nothing, so `make -j2 signoff` from a clean checkout builds the same databases.
 
 ## Views
 
