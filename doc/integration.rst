@@ -184,18 +184,24 @@ UEs below six PRBs use table sequences (interface specification, section
 =======
 
 ``make views`` gathers the delivered views in ``build/views`` and reads each
-back with ``scripts/check_views.sh``, which passed on the views of run 07.
-They are listed below.
+back with ``scripts/check_views.sh``. They are listed below.
 
 ==================================== ============================================================
 View                                 Contents
 ==================================== ============================================================
 ``chest.gds``                        the subsystem, partitions and SRAM stubs merged
+``chest.lef``                        subsystem abstract, signal pins on M4 and M5, supply pins
+                                     on the M8 and M9 straps
+``chest_slow.lib``                   subsystem timing models, one corner a session, without
+``chest_typical.lib``                the driving cell, on the partition's final views
+``chest_fast.lib``
 ``chest_partition.lef``              partition abstract, pins and supply pins inside the outline
 ``chest_partition_slow.lib``         partition timing views, one corner a session, without
 ``chest_partition_typical.lib``      the driving cell
 ``chest_partition_fast.lib``
 ``chest.v``, ``chest_partition.v``   netlists of both levels
+``chest.def``                        layouts of both levels, against whose die each abstract's
+``chest_partition.def``              size is checked
 ``chest.spef``                       parasitics of both levels; the kit's extraction rules hold
 ``chest_partition.spef``             one RC corner, which every timing corner uses
 ``chest_func.sdc``                   constraints of both levels and modes, written with every
@@ -206,8 +212,73 @@ View                                 Contents
                                      versions 1 (``_v1``) and 2
 ==================================== ============================================================
 
+8.1 Subsystem Abstract
+----------------------
+
+``chest.lef`` is written by ``flow/views_top.tcl`` from the top's final
+database. Its size is the outline of section 1, and its signal pins are the
+pins of section 1 on M4 and M5. Every layer from M1 to M7 is obstructed over
+the whole outline. M8 and M9 carry no obstruction. The VDD and VSS pins are
+the M8 and M9 straps of the grid in section 6, so the SoC's router sees the
+grid as the only metal on those layers and can use every track between the
+straps. The bumps join the M9 straps of their net.
+
+In the layout the M9 straps end 9 nm outside the south and north edges. The
+abstract clips them to the outline, so an SoC shape on M9 beside those edges
+must keep its spacing from the overhang.
+
+8.2 Subsystem Timing Model
+--------------------------
+
+Each of ``chest_slow.lib``, ``chest_typical.lib`` and ``chest_fast.lib`` is
+written by ``flow/views_top.tcl`` in an OpenROAD session of its own, from
+the top's final database and SPEF with the partition's final view of the
+same corner. With several corners in one session, every view would get the
+slow corner's clock-to-output delays. The constraints are those of
+``chest_func.sdc`` without its ``set_driving_cell``, because
+``write_timing_model`` would add the driving cell's delay to every arc, and
+the SoC gives the real driver.
+
+Every arc of the model is relative to the ``clk`` or ``hclk`` pin, with each
+port on the clock that section 3 gives it. The clock pins carry the
+insertion delay to the registers as the model's clock tree path. The models
+are of functional mode, with ``scan_en`` and ``scan_mode`` at 0. Scan shift
+has no model.
+
+The top's SRAM macros (``fakeram_256x64``, ``fakeram7_256x32``,
+``fakeram7_64x28``) have typical-only timing views, which serve every
+corner, so every figure of these models is an estimate. The header of each
+file says so.
+
+8.3 Read-back
+-------------
+
+Every view is read in a tool session of its own. A session that fails,
+warns, runs out of time or gives output that cannot be read fails the
+check, as does a missing tool or file. The subsystem's views are read as
+listed below.
+
+==================== =========================================================
+View                 Read-back
+==================== =========================================================
+``chest.lef``        OpenROAD, with the technology LEF: class BLOCK, size equal
+                     to the die of ``chest.def``, pins equal to the ports of
+                     ``chest.v``, signal pins on M4 and M5 and every shape
+                     inside the outline, VDD and VSS on M8 and M9 only,
+                     obstructions on M1 to M7 and none on M8 or M9
+``chest_*.lib``      OpenSTA: pins equal to the ports of ``chest.v``, setup,
+                     hold and clock-to-output arcs at both ``clk`` and
+                     ``hclk``, and on a netlist with one instance of
+                     ``chest``, paths launched and captured by each clock at
+                     the instance
+==================== =========================================================
+
 Figures that rest on the SRAMs' typical-only timing views (paths into and
-out of the SRAM macros) are estimates.
+out of the SRAM macros, and the subsystem's timing models) are estimates.
+
+The views of run 07 passed the read-back. The subsystem's abstract and
+timing models were added after run 07 and have not yet been written from a
+final database.
 
 9 Open Items
 ============

@@ -90,7 +90,7 @@ what is missing.
 |---|---|
 | `bash .ci/run` | the test command: lock, design, bench, mutants and coverage at both levels, the partition flow through global placement with its early sign-off and floorplan check, the top's synthesis with its early sign-off, and the project's checks on their own good and bad inputs |
 | `make views-partition` | partition from synthesis to GDS, LEF, Liberty of each corner, netlist, SPEF and SDC |
-| `make views-top` | top level to GDS, netlist, SPEF and SDC, on the routed partition's views |
+| `make views-top` | top level to GDS, netlist, SPEF and SDC, on the routed partition's views, and the subsystem's own LEF abstract and Liberty timing model at each corner |
 | `make views` | both levels, the hand-off set gathered in `build/views` and each view read back by `scripts/check_views.sh` |
 | `make -j2 signoff` | both levels, `signoff run` at each level with `--record`, and the project's own checks; `signoff-partition` and `signoff-top` run one level's steps |
 
@@ -101,7 +101,11 @@ the command line changes nothing, so `make -j2 signoff` from a clean checkout bu
 
 ## Views
 
-`make views` gathers the hand-off set: the subsystem GDS, the partition's LEF abstract, its Liberty views at
-the slow, typical and fast corners (each written in a session of its own), the netlists and SPEF of both
-levels, the written SDC of both levels and modes, and `constraints/` with both budget versions.
-`doc/integration.rst`, section 8, describes each. `make views` read every view of run 07 back and passed (commit `77c47b1`).
+`make views` gathers the hand-off set: the subsystem GDS, the LEF abstract and the Liberty timing views of
+both levels at the slow, typical and fast corners (each written in a session of its own), the netlists, DEF
+and SPEF of both levels, the written SDC of both levels and modes, and `constraints/` with both budget
+versions. The subsystem's abstract gives its M8 and M9 grid as the supply pins and obstructs M1 to M7 only,
+so the SoC can route over it between the straps. Its timing models rest on the SRAMs' typical-only views, so
+their figures are estimates. `doc/integration.rst`, section 8, describes each view. `make views` read every
+view of run 07 back and passed (commit `77c47b1`). The subsystem's abstract and timing models were added
+after run 07 and have not yet been written from a final database.
