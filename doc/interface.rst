@@ -140,6 +140,10 @@ stream 0 subcarriers 0 to 63 first, then streams 1 to 3. The four lanes
 carry the words of one subband in the same cycles. ``est_valid`` is 0 while
 the core is in reset.
 
+While ``est_valid[k]`` is 0, lane ``k`` of ``est_data`` holds the last
+estimate word of that lane. After a core reset the lane carries an unknown
+value until its first estimate.
+
 4.3 Timing Report
 -----------------
 

@@ -246,6 +246,8 @@ module chest_tb;
 
   // ---- output checkers ------------------------------------------------------
   int     est_seen [4];
+  logic [31:0] est_held [4];
+  bit     est_held_known [4];
   int     est_total;
   int     timing_seen;
   int     timing_total;
@@ -315,6 +317,20 @@ module chest_tb;
                            (index % 256) / 64, index % 64, est_words[k * LANE_CAPACITY + index], actual));
           est_seen[k] = index + 1;
           if (index + 1 == est_per_symbol) symbol_end = cycle;
+        end
+      end
+
+      // est_data is unknown after a core reset, so its hold is judged from the
+      // first estimate after each reset on
+      for (int k = 0; k < 4; k++) begin
+        if (!rst_n) begin
+          est_held_known[k] = 1'b0;
+        end else if (est_valid[k]) begin
+          est_held[k]       = est_data[32*k +: 32];
+          est_held_known[k] = 1'b1;
+        end else if (est_held_known[k] && est_data[32*k +: 32] !== est_held[k]) begin
+          fail($sformatf("lane %0d: est_data changed from %08h to %08h with est_valid low, after estimate %0d",
+                         k, est_held[k], est_data[32*k +: 32], est_seen[k]));
         end
       end
 
@@ -1185,8 +1201,9 @@ module chest_tb;
     symbols             = 0;
     clear_counters();
     for (int k = 0; k < 4; k++) begin
-      starve_gap[k]   = 0;
-      starve_burst[k] = 1;
+      starve_gap[k]     = 0;
+      starve_burst[k]   = 1;
+      est_held_known[k] = 1'b0;
     end
     for (int d = 0; d < 64; d++) begin
       shape_shadow[d] = 32'h0;
