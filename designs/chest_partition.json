@@ -72,7 +72,8 @@
       "short": "+test=short",
       "tables": "+test=tables",
       "pool": "+test=pool",
-      "multi": "+test=multi"
+      "multi": "+test=multi",
+      "full_scale": "+test=full_scale"
     }
   },
   "spec": "doc/interface.rst",

@@ -1249,6 +1249,10 @@ module chest_tb;
         load_case("pool");
         run_case();
       end
+      "full_scale": begin
+        load_case("full_scale");
+        run_case();
+      end
       "multi": begin
         // the lanes run ahead into the second symbol
         lanes_gated = 1'b0;

@@ -26,6 +26,8 @@ CTRL_START = (model.ADDRESS_CTRL, 1)
 # kind bpsk: table UE, pi/2-BPSK sequence from a Gold sequence (seed)
 # kind short: table UE of 1 to 5 PRBs (group for 5 PRBs)
 # kind idle: configured but disabled UE
+# kind full: table UE at the most negative entry, one constant full-scale RE
+#            value for each stream of a partition (values), no noise
 # amplitude: RMS magnitude of a receive stream before noise
 
 CASES = {
@@ -94,9 +96,18 @@ CASES = {
                     delays=[3.6, 5.0], powers=[0, -3], amplitude=6000, snr=22),
         },
     ),
+    "full_scale": dict(
+        seed=107,
+        symbols=1,
+        ues={
+            0: dict(kind="full", prb=32, pool=2048,
+                    values=[(32700, -32700), (-32700, 32700), (-32700, -32700), (32700, 32700)]),
+        },
+    ),
 }
 
 TABLE_SCALE = 56
+FULL_ENTRY  = 0x8080
 SHORT_SCALE = 127
 
 
@@ -117,6 +128,11 @@ def build_ues(spec, rng):
         if ue["kind"] == "zc":
             sequence, size, root = channel.zadoff_chu(length, ue["group"], ue["base"])
             entry.update(sequence=sequence, zc_n=size, zc_q=root, mu=channel.firmware_mu(size))
+        elif ue["kind"] == "full":
+            entries = [FULL_ENTRY] * length
+            for n, value in enumerate(entries):
+                pool[(ue["pool"] + n) % model.POOL_ENTRIES] = value
+            entry.update(table=1, entries=entries)
         elif ue["kind"] in ("bpsk", "short"):
             if ue["kind"] == "bpsk":
                 sequence = channel.half_pi_bpsk(length, ue["seed"])
@@ -181,8 +197,15 @@ def symbol_lanes(ues, rng):
         ue = ues[index]
         if ue["kind"] == "idle":
             continue
-        real, imag, count = channel.receive(ue["sequence"], ue["channel"],
-                                            ue["amplitude"], ue["snr"], rng)
+        if ue["kind"] == "full":
+            real = np.zeros((model.PARTITIONS * channel.STREAMS, ue["length"]), dtype=np.int64)
+            imag = np.zeros_like(real)
+            for row in range(real.shape[0]):
+                real[row, :], imag[row, :] = ue["values"][row % channel.STREAMS]
+            count = 0
+        else:
+            real, imag, count = channel.receive(ue["sequence"], ue["channel"],
+                                                ue["amplitude"], ue["snr"], rng)
         clipped += count
         subbands = (ue["length"] + model.POINTS - 1) // model.POINTS
         for subband in range(subbands):
