@@ -32,6 +32,7 @@ mkdir -p "$work"
 CASES=$work "${openroad[@]}" $cases/make_cases.tcl > "$work/make_cases.log" 2>&1 \
   || fail "cases not written, see $work/make_cases.log"
 echo "not a database" > "$work/corrupt.odb"
+printf 'set ::so::activity(clk) {2.4576e+09 0.5}\nset ::so::activity(rst_n) 0.5\n' > "$work/activity_garbled.tcl"
 
 # View sets
 # The views check needs no built flow. make_views.tcl writes a small set
@@ -54,6 +55,7 @@ rm "$work/views_missing_lib/chest_partition_fast.lib"
 # PASS or the start of the FAIL line. An input of - leaves DATABASE unset.
 # The latency check builds and runs the bench of the design itself, which
 # takes about a minute, and each full run of the views check about 25 s.
+# The power cases stop on their activity file, before any design is read.
 expectations=(
   "check_vt.tcl          vt_good.odb             PASS"
   "check_vt.tcl          vt_slvt40.odb           FAIL: SLVT share 40.0% above 32.0%"
@@ -89,6 +91,8 @@ expectations=(
   "check_views.sh        views_sourced_sdc       FAIL: chest_partition_func.sdc"
   "check_views.sh        views_unknown_port      FAIL: chest_func.sdc"
   "check_views.sh        views_missing_lib       FAIL: missing or empty in"
+  "power_breakdown.sh    activity_garbled.tcl    FAIL: line 2 of"
+  "power_breakdown.sh    missing.saif            FAIL: no file"
 )
 
 # Runs
@@ -113,6 +117,10 @@ for row in "${expectations[@]}"; do
       ;;
     check_views.sh)
       VIEWS_WORK=$work/${input}_check scripts/$script "$work/$input" > "$log" 2>&1
+      ;;
+    power_breakdown.sh)
+      POWER_WORK=$work/power_${input%.*} scripts/$script chest_partition "$work/utilization_good.odb" placement \
+        "$work/$input" > "$log" 2>&1
       ;;
   esac
   status=$?
