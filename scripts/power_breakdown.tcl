@@ -43,13 +43,14 @@ set file [open $activity]
 set number 0
 switch -glob -- $activity {
   *.saif {
-    # Only the leaf instances under SCOPE are kept. Their NET entries are
-    # the cell pins, and those of the scope itself are the level's ports.
+    # Only the entries under SCOPE are kept. A NET entry is a net of its
+    # module, or a pin where its instance is a cell.
     if {![info exists ::env(SCOPE)]} {
       fail "SCOPE is not set for $activity"
     }
     set scope [split $::env(SCOPE) /]
     set path {}
+    set in_net 0
     set seconds 0.0
     while {[gets $file line] >= 0} {
       incr number
@@ -67,9 +68,15 @@ switch -glob -- $activity {
         }
         set name [join [concat [lrange $path [llength $scope] end] [list [string map {\\ {}} $net]]] /]
         dict set rates [string map {/ .} $name] [list [expr {$toggles / $length}] [expr {double($high) / $duration}]]
+      } elseif {$line eq "(NET"} {
+        set in_net 1
       } elseif {$line eq ")"} {
-        set path [lrange $path 0 end-1]
-      } elseif {$line ni {"(NET" "(SAIFILE"} && ![regexp {^(//|\((SAIFVERSION|DIRECTION|PROGRAM_NAME|DIVIDER|DESIGN|DATE|VENDOR|VERSION)\M)} $line]} {
+        if {$in_net} {
+          set in_net 0
+        } else {
+          set path [lrange $path 0 end-1]
+        }
+      } elseif {$line ne "(SAIFILE" && ![regexp {^(//|\((SAIFVERSION|DIRECTION|PROGRAM_NAME|DIVIDER|DESIGN|DATE|VENDOR|VERSION)\M)} $line]} {
         fail "line $number of $activity cannot be read: [string range $line 0 80]"
       }
     }
@@ -108,7 +115,7 @@ if {![dict size $rates]} {
 # name of a new step matches no unit and stops the run.
 set flow_units {
   "clock tree"                {^(clkbuf|clkload|load_slew)}
-  "repair buffers"            {^(place|rebuffer|hold|wire|split|slew_split|input|output|max_length|max_cap|fanout)[0-9]*($|_)|_buffer$|^scan_(enable|mode)_root}
+  "repair buffers and clones" {^(place|rebuffer|hold|wire|split|slew_split|clone|input|output|max_length|max_cap|fanout)[0-9]*($|_)|_buffer$|^scan_(enable|mode)_root}
   "taps, end caps and fill"   {^(TAP_|PHY_EDGE_|FILLER|DECAP|FILL)}
 }
 
@@ -250,6 +257,17 @@ delete_clock [all_clocks]
 # Activity
 # ----------------------------------------------------------------------------
 
+# A SAIF file of a zero-delay simulation names the nets, since the
+# simulator folds most cells into their module. Each pin takes its net's
+# activity, and then its own where the file names the pin.
+foreach net [get_nets -hierarchical *] {
+  set name [string map {\\ {} / .} [get_full_name $net]]
+  if {[dict exists $rates $name]} {
+    foreach pin [get_pins -quiet -of_objects $net] {
+      sta::set_power_pin_activity $pin {*}[dict get $rates $name]
+    }
+  }
+}
 foreach {objects setter} [list [get_pins -hierarchical *] sta::set_power_pin_activity \
                                [get_ports *] sta::set_power_input_port_activity] {
   foreach object $objects {
