@@ -1,8 +1,6 @@
 #!/usr/bin/env bash
-# ============================================================================
-# test_checks.sh : target checks against their good and bad cases
-# ============================================================================
-
+# =====================================================================# test_checks.sh : target checks against their good and bad cases
+# =====================================================================
 # Usage: scripts/test_checks.sh. The case databases and view sets are
 # written into CHECKS_WORK, build/checks by default.
 
@@ -32,6 +30,7 @@ mkdir -p "$work"
 CASES=$work "${openroad[@]}" $cases/make_cases.tcl > "$work/make_cases.log" 2>&1 \
   || fail "cases not written, see $work/make_cases.log"
 echo "not a database" > "$work/corrupt.odb"
+printf '(SAIFILE\n(SAIFVERSION "2.0")\n(TIMESCALE 1 ps)\n(DURATION 1000)\nrst_n toggled\n' > "$work/activity_garbled.saif"
 
 # View sets
 # The views check needs no built flow. make_views.tcl and make_top_views.tcl
@@ -60,6 +59,7 @@ head -c 4000 "$work/views_good/chest_slow.lib" > "$work/views_top_truncated/ches
 # PASS or the start of the FAIL line. An input of - leaves DATABASE unset.
 # The latency check builds and runs the bench of the design itself, which
 # takes about a minute, and each full run of the views check about 25 s.
+# The power cases stop on their activity file, before any design is read.
 expectations=(
   "check_vt.tcl          vt_good.odb             PASS"
   "check_vt.tcl          vt_slvt40.odb           FAIL: SLVT share 40.0% above 32.0%"
@@ -99,6 +99,8 @@ expectations=(
   "check_views.sh        views_top_supply        FAIL: chest.lef"
   "check_views.sh        views_top_arcs          FAIL: chest_fast.lib"
   "check_views.sh        views_top_truncated     FAIL: chest_slow.lib"
+  "power_breakdown.sh    activity_garbled.saif   FAIL: line 5 of"
+  "power_breakdown.sh    missing.saif            FAIL: no file"
 )
 
 # Runs
@@ -123,6 +125,10 @@ for row in "${expectations[@]}"; do
       ;;
     check_views.sh)
       VIEWS_WORK=$work/${input}_check scripts/$script "$work/$input" > "$log" 2>&1
+      ;;
+    power_breakdown.sh)
+      POWER_WORK=$work/power_${input%.*} scripts/$script chest_partition "$work/utilization_good.odb" placement \
+        "$work/$input" > "$log" 2>&1
       ;;
   esac
   status=$?
