@@ -524,9 +524,12 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 
 # Sign-off holds every port register within 5% of the period of its clock's
-# mean arrival at every corner. The tree builder leaves some 50 ps out, so
-# each one beyond the target here is moved to a nearby leaf of the same
-# gate, or given delay buffers ahead of its clock pin.
+# mean arrival at every corner. The tree builder leaves some 20 ps out
+# here and 50 ps once routed. An early register gets a BUFx2 of its own
+# ahead of its clock pin, and a late one moves to an earlier leaf of the
+# same gate nearby. Moving early registers to later leaves overloaded
+# those leaves and swung the registers by 30 ps from round to round, so
+# a leaf takes at most two registers a round and buffer nets take none.
 source $::env(FLOW_DIR)/port_registers.tcl
 read_sdc $::env(SDC)
 set port_pins [port_register_pins [register_deviations]]
@@ -603,6 +606,7 @@ for {set round 1} {$round <= 6} {incr round} {
     break
   }
   set leaves [register_leaves]
+  set taken {}
   set changes 0
   foreach pin $port_pins {
     set largest 0.0
@@ -621,11 +625,29 @@ for {set round 1} {$round <= 6} {incr round} {
     set element [dict get $leaves [$net getName] element]
     lassign [$iterm getAvgXY] found px py
 
-    # Nearest leaf of the same gate whose registers sit closer to the mean
+    # An early register gets one more buffer ahead of its clock pin
+    if {$slow < 0.0} {
+      set name clkbuf_port_[incr port_buffers]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
+      $buffer setLocation [expr {int($px)}] [expr {int($py)}]
+      $buffer setPlacementStatus PLACED
+      set buffer_net [odb::dbNet_create $block ${name}_net]
+      $buffer_net setSigType CLOCK
+      $iterm disconnect
+      $iterm connect $buffer_net
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $buffer_net
+      puts [format "Port register %s (%+.1f ps) behind %s" $pin $slow $name]
+      incr changes
+      continue
+    }
+
+    # A late one moves to the nearest earlier leaf of the same gate
     set best ""
     set best_deviation $slow
     dict for {name leaf} $leaves {
-      if {$name eq [$net getName] || [dict get $leaf element] ne $element} {
+      if {$name eq [$net getName] || [dict get $leaf element] ne $element
+          || [string match clkbuf_port_* $name] || [dict exists $taken $name] && [dict get $taken $name] >= 2} {
         continue
       }
       set distance [expr {(abs([dict get $leaf x] - $px) + abs([dict get $leaf y] - $py)) / double($dbu)}]
@@ -641,26 +663,10 @@ for {set round 1} {$round <= 6} {incr round} {
     if {$best ne ""} {
       $iterm disconnect
       $iterm connect [$block findNet $best]
+      dict incr taken $best
       puts [format "Port register %s moved from %s (%+.1f ps) to %s (%+.1f ps)" \
         $pin [$net getName] $slow $best $best_deviation]
       incr port_moves
-      incr changes
-      continue
-    }
-
-    # An early register gets one more buffer ahead of its clock pin
-    if {$slow < 0.0} {
-      set name clkbuf_port_[incr port_buffers]
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
-      $buffer setLocation [expr {int($px)}] [expr {int($py)}]
-      $buffer setPlacementStatus PLACED
-      set buffer_net [odb::dbNet_create $block ${name}_net]
-      $buffer_net setSigType CLOCK
-      $iterm disconnect
-      $iterm connect $buffer_net
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $buffer_net
-      puts [format "Port register %s (%+.1f ps) behind %s" $pin $slow $name]
       incr changes
     } else {
       puts [format "Port register %s (%+.1f ps) late, with no earlier leaf" $pin $slow]
@@ -672,6 +678,21 @@ for {set round 1} {$round <= 6} {incr round} {
   estimate_parasitics -placement
   read_sdc $::env(SDC)
 }
+
+# Port buffers whose register moved on
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_port_* [$inst getName]]} {
+    set output [[$inst findITerm Y] getNet]
+    if {[llength [$output getITerms]] == 1} {
+      puts "Removed unloaded port buffer [$inst getName]"
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr port_buffers -1
+    }
+  }
+}
+estimate_parasitics -placement
+read_sdc $::env(SDC)
 puts "Port registers moved: $port_moves, buffers ahead of port registers: $port_buffers"
 
 report_corner_slacks
