@@ -163,6 +163,47 @@ Together the two levels use at most 2.29% of the 2.5% per rail.
 
 The SoC grid above the bumps is not part of this budget.
 
+The partition draws 55.7 mW on the workload run of the testbench at the
+typical corner, read by ``scripts/power_breakdown.sh`` from the final
+database of run 08 with the activity of the synthesized netlist
+(``scripts/power_activity.sh``, 95.1% of the pins annotated). The figure
+is an estimate, because each SRAM's power is its typical Liberty power plus
+the estimate of the specification, which adds 6.5 mW. Sign-off read
+53.7 mW on the same layout with the final netlist's activity. The groups
+are given in the following table.
+
+============== ============= ============== ============= ============
+Group          Internal (mW) Switching (mW) Leakage (mW)  Total (mW)
+============== ============= ============== ============= ============
+Clock network  1.756         2.225          0.001         3.982
+Registers      7.739         0.617          0.012         8.368
+Combinational  4.925         8.086          0.032         13.043
+Macros         23.133        0.000          0.644         30.277
+Total                                                     55.670
+============== ============= ============== ============= ============
+
+The units are summarized in the following table, whose shares add to the
+total within rounding.
+
+========================================= ========== =======
+Unit                                      Power (mW) Share
+========================================= ========== =======
+RE buffer (two 256x32 SRAMs)              10.130     18.2%
+Delay lines (stage 5 in a register file)  10.981     19.7%
+Profile memory (64x64 register file)      7.747      13.9%
+Twiddle multipliers, stages 2 to 5        7.754      13.9%
+Tap buffer (one 256x32 SRAM)              4.957      8.9%
+Input, output and power multipliers       4.244      7.6%
+Clock tree                                3.980      7.1%
+Butterflies and twiddle generators        2.601      4.7%
+Repair buffers and clones                 2.126      3.8%
+Paths, accumulator, gates and ports       1.149      2.1%
+Total                                     55.670     100.0%
+========================================= ========== =======
+
+The same breakdown of the top has not been taken, because the top of
+run 08 has no final database yet.
+
 7 Firmware
 ==========
 

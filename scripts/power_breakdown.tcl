@@ -100,7 +100,7 @@ if {![dict size $rates]} {
 # name of a new step matches no unit and stops the run.
 set flow_units {
   "clock tree"                {^(clkbuf|clkload|load_slew)}
-  "repair buffers and clones" {^(place|rebuffer|hold|wire|split|slew_split|clone|input|output|max_length|max_cap|fanout)[0-9]*($|_)|_buffer$|^scan_(enable|mode)_root}
+  "repair buffers and clones" {^(place|rebuffer|hold|wire|split|slew_split|clone|input|output|max_length|max_cap|fanout)[0-9]*($|_)|_buffer[0-9]*$|^scan_(enable|mode)_root}
   "taps, end caps and fill"   {^(TAP_|PHY_EDGE_|FILLER|DECAP|FILL)}
 }
 

@@ -44,24 +44,34 @@ macros have typical-only timing views, so paths through them, and the power and 
 
 ## Status
 
-Both levels are **signed off**. Run 07 added a load-split stage after the last ECO round at both levels and
-rebuilt the top from its clock tree. One `make -j2 signoff THREADS=10 SIGNOFF_JOBS=5` at commit `0028b50`,
-with a clean tree, built the final databases and ended "make signoff: every step passed". The figures above
-come from that run (record in `runs/07_closure.rst`, excerpts in `runs/07_reports/`).
+The figures in the table above are those of run 07 (commit `0028b50`), in which both levels gave **SIGNOFF
+PASS**. Run 07 is not yet a release. A clean rebuild of `56b8b45` with `make -j2 signoff THREADS=10
+SIGNOFF_JOBS=5` gave the partition again with run 07's figures exactly, but placed the top at 10 threads
+where run 07 had placed it at 4, and that top failed sign-off on one port register 49.1 ps from the mean at
+SS (limit 40.7 ps). Run 08 (`runs/08_release.rst`) answers it:
 
-- `chest_partition`: **SIGNOFF PASS**, 28 checks pass. Setup +12.2 ps, hold +6.0 ps, static drop 0.45% on VDD
-  and 0.46% on VSS, worst pin slew 257 ps, clock-pin slew 29.4 ps, port-register skew 27.1 ps.
-- `chest`: **SIGNOFF PASS**, 29 checks pass, `levels` among them. Setup +7.4 ps, hold +10.0 ps, static drop 1.38%
-  on VDD and 1.83% on VSS, DRC on 191 of 952 windows, worst pin slew 269 ps. `record` wrote the figures of
-  both levels to `runs/signoff.csv`.
-- Flat timing across both levels with port budget version 2 (`scripts/flat_timing.sh`, both modes, slow and
-  fast corners, all four instances): **met**. Whole design +7.42 ps setup and +6.03 ps hold; each instance's own
-  paths +12.16 / +6.03 ps; worst ports +85.9 ps setup (`u_partition3/scan_out[2]`) and +31.4 ps hold
-  (`u_partition3/re_data[13]`). Report in `runs/07_flat_timing/`. The per-bus tables in `doc/budgets.rst`,
-  section 6, are still those of run 06.
-- `signoff/pending` is empty. `signoff run --release` was not run on run 07's databases, and release 1.0
-  (commit `99c2a83`, tag `v1.0`) remains the design of run 06.
-- `bash .ci/run` was not run on a clean clone of this commit.
+- Every stage's thread count is fixed in the Makefile and keyed.
+- The top's clock-tree stage balances the port registers to 15 ps of the mean and sizes the trunk buffer
+  that the ECO rounds used to upsize. A check after each ECO round and on the final database stops the flow
+  above 30.7 ps.
+- `make views` also writes the subsystem's own LEF abstract and Liberty models.
+- The testbench checks that `est_data` holds between estimates and has a full-scale run.
+
+State of run 08, built on an empty build folder with the flow of commit `3f58ed1`:
+
+- `chest_partition`: rebuilt with run 07's final timing (+12.2 ps setup, +6.0 ps hold in the flow's final
+  read). Its sign-off verdict is given in the run record.
+- `chest`: the clock tree holds the port registers within 14.5 ps of the mean at SS and 10.0 ps at FF on
+  estimated wires. Before balancing, the tree builder left `g_lane[3].u_lane/pin_est_data[10]`, the register
+  of the rebuild's failure, 48.6 ps early. Routing was still running when
+  this commit was made, so the top of the current flow has no final database and no sign-off run.
+- Release 1.1 is not made. Release 1.0 (commit `99c2a83`, tag `v1.0`) is run 06's design and is not signed
+  off. `signoff run --release` has not been run at the top, and `bash .ci/run` was not run on a clean clone
+  of this commit.
+
+Known weaknesses: the ECO rounds' design repair runs without a parasitics estimate (EST-0027), the split
+stage's 150 ps wire rule has no margin study, the top's ECO rounds lose part of their repair in legalization
+and routing, and the mutants check leaves survivors that the run record lists with their analysis.
 
 ## Layout of the repository
 
