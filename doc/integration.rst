@@ -324,8 +324,17 @@ final database.
 9 Open Items
 ============
 
-Both levels are signed off in run 07, and flat timing of all four
-instances meets with budget version 2. The timing, power and IR figures
-that involve the SRAM macros rest on their typical-only views and
-estimated power, so they are estimates. ``make views`` gathered the hand-off set of run 07 and read it back. No
-release run was made on it.
+Both levels were signed off in run 07, and flat timing of all four
+instances met with budget version 2. A clean rebuild then gave another
+top, because its placement had run at another thread count, and that top
+failed on one port register 49.1 ps from the mean at SS. The flow now pins
+every thread count and balances the top's port registers in its
+clock-tree stage. In run 08 the partition came out as in run 07 and was
+signed off again. The top of run 08 was still being routed when these
+notes were written, so the clock figures of section 2 are still those of
+run 07, and the subsystem's own abstract and timing models have not yet
+been written from a final database. Release 1.1 is not made, and release
+1.0 remains run 06's design.
+
+The timing, power and IR figures that involve the SRAM macros rest on
+their typical-only views and estimated power, so they are estimates.

@@ -71,24 +71,50 @@ extracted database after each ECO round (``5_3_eco.skew``,
 ``5_4_eco.skew``) and on the final one (``final/chest.skew``), and the
 next stage waits for it.
 
-The stage was tried on the placed top of this run with the placement-stage
-partition views in place of the final ones, and with the partition delay
-loops and timing repair left out, because those views give each
-partition's clock pin the load of its whole unbuffered tree. In that trial
-the tree builder left the port registers 20.2 ps from the mean at SS
-(``g_lane[3].u_lane/pin_est_data[10]``, the register of the clean
-rebuild's failure), and the balancing moved 18 registers and added one
-buffer:
+The stage was first tried on the placed top of this run with the
+placement-stage partition views in place of the final ones, and with the
+partition delay loops and timing repair left out, because those views give
+each partition's clock pin the load of its whole unbuffered tree. It then
+moved early and late registers alike to the nearest leaf closer to the
+mean. In the first build with the final views that rule moved 13 early
+registers of lane 0 onto one leaf, which then came out late, and the
+rounds swung:
 
-====== ================= ================= ======================
-Round  Worst SS (ps)     Worst FF (ps)     Changes
-====== ================= ================= ======================
-1      -20.2             +11.5             18 moved, 1 buffer
-2      +13.2             -10.3             none needed
-====== ================= ================= ======================
+====== ============== ==========================================
+Round  Worst SS (ps)  Note
+====== ============== ==========================================
+1      20.8           13 lane-0 registers moved to one leaf
+2      17.8           the same registers moved again
+3      31.8           over the stage's limit
+4      14.5           43 moves in all, one buffer
+====== ============== ==========================================
+
+That build was stopped. An early register now gets a BUFx2 of its own
+ahead of its clock pin, which adds about 15 ps at SS, a late one moves to
+an earlier leaf that takes at most two registers a round, and buffers
+that lose their register are removed. The second build with this rule is
+the build of this run:
+
+====== ============== ============== ================================
+Round  Worst SS (ps)  Worst FF (ps)  Changes
+====== ============== ============== ================================
+1      -48.6          -29.2          9 buffers
+2      -27.3          -17.7          2 buffers
+3      -14.6          -10.1          done
+====== ============== ============== ================================
+
+The register at -48.6 ps in round 1 is
+``g_lane[3].u_lane/pin_est_data[10]``, the one that failed the clean
+rebuild, and it ends behind two buffers. The first build had read the same
+register at -20.8 ps at the same point of the stage, and the cause of the
+difference was not found. After hold repair and legalization the stage
+read 14.5 ps at SS and 10.0 ps at FF for ``clk`` and 1.4 ps for ``hclk``,
+setup +5.2 ps and hold +8.4 ps, with 1,386 hold buffers
+(``08_reports/cts_top.txt``).
 
 ``flow/port_skew.tcl`` read 17.1 ps on the trial's output and passed. On
-the placed top without a tree it read 210.0 ps and failed:
+the placed top without a tree it read 210.0 ps and failed, as a check
+must on a bad input:
 
 ::
 
@@ -173,3 +199,79 @@ multiplier) and 102 (``reading`` in the RE buffer) were not analysed. No
 case drives a tap past the 16-bit limit, so the saturating arms of
 ``saturate_tap`` stay uncovered, and ``timing_data`` is not judged between
 reports.
+
+5 Workload Power
+================
+
+``scripts/power_breakdown.sh`` splits a level's power on the workload into
+clock network, registers, combinational logic and macros, and into units
+by instance name, at the typical corner. The activity is a SAIF file that
+``scripts/power_activity.sh`` writes from the workload run of the
+testbench with a level's netlist in place of its RTL. With the kit's own
+flip-flop models that run failed on a timing word, which points to a
+zero-delay race behind the clock gates (not proved), so the run uses
+flip-flop models with non-blocking updates (``tb/power/``). On the
+partition's final database with the synthesized netlist's activity (95.1%
+of the pins annotated) it reads:
+
+============== ============= ============== ============= ============
+Group          Internal (mW) Switching (mW) Leakage (mW)  Total (mW)
+============== ============= ============== ============= ============
+Clock network  1.756         2.225          0.001         3.982
+Registers      7.739         0.617          0.012         8.368
+Combinational  4.925         8.086          0.032         13.043
+Macros         23.133        0.000          0.644         30.277
+Total                                                     55.670
+============== ============= ============== ============= ============
+
+Sign-off read 53.668 mW on the same database with the final netlist's
+activity. The 2.0 mW (3.7%) between them was not split into its causes.
+The unit table is in ``08_reports/power_partition.txt`` and in the
+integration notes, section 6. Every macro figure adds the specification's
+SRAM estimate, so the table is an estimate. The top's breakdown was not
+taken, because the top has no final database in this run.
+
+6 Build and Sign-Off
+====================
+
+The build folder was empty at the start. ``make -j2 views-partition
+build/flow/chest/3_5_scan.odb`` built the partition to its views and the
+top to its scan stitch, and ``make -j2 signoff`` then ran the partition's
+sign-off steps beside the top's clock-tree stage. That clock-tree stage
+was the first build of section 2.2 and was stopped, and ``make
+views-top`` built the top again from the clock tree with the flow of
+``3f58ed1``.
+
+The partition came out with run 07's figures exactly, and its sign-off
+run gave SIGNOFF PASS with 28 checks (``08_reports/signoff_partition.txt``):
+
+============================ ============== ==============
+Figure                       Run 07         Run 08
+============================ ============== ==============
+Setup slack                  +12.162 ps     +12.162 ps
+Hold slack                   +6.034 ps      +6.034 ps
+Power on the workload        53.668 mW      53.668 mW
+Cell area                    8,202.9 um2    8,202.9 um2
+Port-register skew, SS       27.1 ps        27.1 ps
+Port-register skew, TT       --             25.2 ps
+Port-register skew, FF       --             23.7 ps
+Mutant survivors             --             22, 102
+============================ ============== ==============
+
+Its scan, SLVT and utilization checks passed (4 chains of 64 bits, 0.7%,
+53.91%). The top's flow read +2.7 ps setup and +10.0 ps hold after global
+routing (run 07: +2.2 ps and +10.0 ps).
+
+7 Not Run
+=========
+
+* The top's detailed routing, both ECO rounds with their skew checks, the
+  split and final stages, its views and its sign-off run had not finished
+  when this record was written. The top of the current flow is therefore
+  not signed off, and the port-register skew of a routed top is not
+  known.
+* ``signoff run --release`` was not run at the top, flat timing was not
+  run, and the budget tables of the budget document, section 6, are still
+  those of run 06.
+* ``bash .ci/run`` was not run on a clean clone.
+* Release 1.1 was not made.

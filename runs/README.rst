@@ -34,6 +34,10 @@ Run   Commit     Level            Stage reached   WNS (ps)  TNS (ps) Hold   Over
 06    f69414a    chest            sign-off        +7.9      0        +9.5   0         0     5,789
 07    0028b50    chest_partition  sign-off        +12.2     0        +6.0   0         0     8,203
 07    0028b50    chest            sign-off        +7.4      0        +10.0  0         0     5,797
+08a   56b8b45    chest_partition  sign-off        +12.2     0        +6.0   0         0     8,203
+08a   56b8b45    chest            sign-off        +14.1     0        +10.0  --        --    --
+08    3f58ed1    chest_partition  sign-off        +12.2     0        +6.0   0         0     8,203
+08    3f58ed1    chest            global route    +2.7      0        +10.0  0         --    --
 ===== ========== ================ =============== ========= ======== ====== ========= ===== ==========
 
 Run 03 repeats run 02 with the signal layers set in the floorplan (M2 to
@@ -51,7 +55,13 @@ timing. Row 04c gives sign-off's figures for the levels that went through
 the whole sign-off run. Row 05a is the partition's first whole sign-off
 run of run 05, after one ECO round, and rows 05b the sign-off runs of the
 final databases. Rows 06 are run 06's final databases, built from commit
-``f69414a``, with the figures of their sign-off runs.
+``f69414a``, with the figures of their sign-off runs. Rows 08a are the
+clean rebuild of ``56b8b45``, whose top failed sign-off on port-register
+skew (its overflow, DRC and area were not recorded). Rows 08 are built on
+an empty build folder with the flow of ``3f58ed1``. The partition's
+sign-off run gave run 07's figures exactly. The top's row gives the flow's
+own read after global routing, because its detailed routing was still
+running when the row was written.
 
 Records:
 
@@ -76,3 +86,8 @@ Records:
 * ``07_closure.rst``: the load split after the last ECO round at both
   levels, sign-off PASS of both levels and flat timing
   (``07_flat_timing/``). Report excerpts are in ``07_reports/``.
+* ``08_release.rst``: the clean rebuild that found the top's port-register
+  skew, thread counts in the stage keys, port registers balanced in the
+  top's clock-tree stage and checked after each ECO round, the subsystem's
+  abstract and timing models, the testbench's survivors and the
+  partition's workload power. Report excerpts are in ``08_reports/``.

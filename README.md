@@ -34,7 +34,7 @@ macros have typical-only timing views, so paths through them, and the power and 
 | Static IR drop | 0.5% partition, 2.0% top | partition 0.45% VDD, 0.46% VSS; top 1.38% VDD, 1.83% VSS | `signoff` ir, run 07 (estimate) |
 | Pin slew | at most 320 ps | partition 257 ps; top 269 ps (worst of all corners) | `signoff` electrical, run 07 |
 | Clock-pin slew at TT | at most 60 ps | partition 29.4 ps; top passes | `signoff` clocks, run 07 |
-| Port-register skew | within 40.7 ps of the mean | partition 27.1 ps at SS | `signoff` clocks, run 07 |
+| Port-register skew | within 40.7 ps of the mean, 30.7 ps with the flow's margin | partition 27.1 ps at SS, 25.2 ps at TT, 23.7 ps at FF (runs 07 and 08); top of run 08 14.5 ps at SS and 10.0 ps at FF on estimated wires, routed figure not yet measured | `signoff` clocks, run 08; top from its clock-tree stage (estimate) |
 | Clock tree | partitions' registers with the top's | top registers 323.7 ps, partitions' registers 344.6 ps at SS (means); 206.2 against 228.8 ps at FF | `scripts/clock_report.tcl`, run 07 |
 | Power on the workload | (reported) | partition 53.67 mW; top 263.3 mW (whole subsystem) | `signoff` power, run 07 (estimate) |
 | Scan chains | every chain shifts | partition 4 of 4 (1,115 flip-flops each); top 20 of 20 (90 to 1,953 flip-flops) | `scripts/check_scan.sh`, run 07 |
