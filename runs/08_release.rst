@@ -65,8 +65,8 @@ tree is built and the gates, macros and partitions are hung on it:
   for up to six rounds.
 
 The stage stops the flow when a port register ends more than 30.7 ps from
-the mean (the 40.7 ps window less a 10 ps margin, derived in the port
-budgets, section 2). ``flow/port_skew.tcl`` makes the same check on the
+the mean (the 40.7 ps window less a 10 ps margin, as Partition Port
+Budgets, section 2, states). ``flow/port_skew.tcl`` makes the same check on the
 extracted database after each ECO round (``5_3_eco.skew``,
 ``5_4_eco.skew``) and on the final one (``final/chest.skew``), and the
 next stage waits for it.
@@ -271,7 +271,7 @@ routing (run 07: +2.2 ps and +10.0 ps).
   not signed off, and the port-register skew of a routed top is not
   known.
 * ``signoff run --release`` was not run at the top, flat timing was not
-  run, and the budget tables of the budget document, section 6, are still
+  run, and the tables of Partition Port Budgets, section 6, are still
   those of run 06.
 * ``bash .ci/run`` was not run on a clean clone.
 * Release 1.1 was not made.
