@@ -259,7 +259,10 @@ Mutant survivors             --             22, 102
 ============================ ============== ==============
 
 Its scan, SLVT and utilization checks passed (4 chains of 64 bits, 0.7%,
-53.91%). The top's flow read +2.7 ps setup and +10.0 ps hold after global
+53.91%). ``signoff run signoff/chest_partition.toml --release -j 5`` with
+its own output folder then gave SIGNOFF PASS with 29 checks, ``record``
+among them, which compared the figures with run 07's
+(``08_reports/release_partition.txt``). The top's flow read +2.7 ps setup and +10.0 ps hold after global
 routing (run 07: +2.2 ps and +10.0 ps).
 
 7 Not Run

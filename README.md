@@ -59,8 +59,9 @@ SS (limit 40.7 ps). Run 08 (`runs/08_release.rst`) answers it:
 
 State of run 08, built on an empty build folder with the flow of commit `3f58ed1`:
 
-- `chest_partition`: rebuilt with run 07's final timing (+12.2 ps setup, +6.0 ps hold in the flow's final
-  read). Its sign-off verdict is given in the run record.
+- `chest_partition`: rebuilt with run 07's figures exactly (setup +12.162 ps, hold +6.034 ps, 53.668 mW,
+  8,202.9 um2). `signoff run` with `--record` gave **SIGNOFF PASS** (28 checks), and `signoff run --release`
+  gave **SIGNOFF PASS** (29 checks, `record` among them). Scan, SLVT and utilization passed.
 - `chest`: the clock tree holds the port registers within 14.5 ps of the mean at SS and 10.0 ps at FF on
   estimated wires. Before balancing, the tree builder left `g_lane[3].u_lane/pin_est_data[10]`, the register
   of the rebuild's failure, 48.6 ps early. Routing was still running when
