@@ -143,7 +143,7 @@ a truncated slow view). The scripts were developed on the placed top.
 The top's mutants check left five survivors in run 07 and in the clean
 rebuild. The testbench now checks in every cycle that each lane holds its
 last estimate word while ``est_valid`` is low, from the first estimate
-after each core reset, and the interface specification, section 4.2, states
+after each core reset, and chest Interface Specification, section 4.2, states
 that hold. A tenth run, ``full_scale``, drives every RE at magnitude 32700
 in I and Q, so that raw tap 0 is at the edge of the 16-bit range.
 
