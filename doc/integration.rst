@@ -42,28 +42,29 @@ lie at the mouth of the channel between the two west partitions, at least
 ``clk`` and ``hclk`` must come from sources that the SoC treats as
 asynchronous. Each enters at its pin and is balanced inside the subsystem,
 so the SoC sees one clock pin with the insertion delay below, measured from
-the pin to the registers on the final layout (run 07). The SoC's tree
+the pin to the registers on the final layout (run 08). The SoC's tree
 should arrive at the pin early by this delay where it must align the
 subsystem's registers with its own.
 
 ========= ======= ============= ============= ============= ================
 Clock     Corner  Minimum (ps)  Mean (ps)     Maximum (ps)  Sinks
 ========= ======= ============= ============= ============= ================
-clk       slow    296.2         323.7         350.9         5,864 top registers
-clk       slow    290.0         344.6         389.5         partitions' registers
-clk       fast    190.8         206.2         228.7         5,864 top registers
-clk       fast    197.0         228.8         262.5         partitions' registers
-hclk      slow    78.0          79.7          81.2          94 registers
-hclk      fast    44.4          46.3          47.9          94 registers
+clk       slow    295.3         315.1         341.8         5,864 top registers
+clk       slow    279.9         336.5         383.8         partitions' registers
+clk       fast    186.1         199.8         224.0         5,864 top registers
+clk       fast    188.7         222.3         258.3         partitions' registers
+hclk      slow    76.6          78.7          80.6          94 registers
+hclk      fast    43.6          45.9          47.8          94 registers
 ========= ======= ============= ============= ============= ================
 
 The partitions' registers are counted with the insertion delay that their
 own views give (210.1 ps mean at SS and 134.2 ps at FF from the partition's
 clock pin), and the top's tree is balanced to it. The flow times the top at
-the slow and fast corners only, so no typical figure is given. In run 07
-the top's registers arrive 20.9 ps (SS) and 22.6 ps (FF) before the
-partitions' registers on the mean, after both ECO rounds upsized one trunk
-buffer that drives a clock gate.
+the slow and fast corners only, so no typical figure is given. In run 08
+the top's registers arrive 21.4 ps (SS) and 22.5 ps (FF) before the
+partitions' registers on the mean. The top's port registers lie within
+19.6 ps (SS) and 11.6 ps (FF) of the mean of the top's ``clk`` registers,
+and within 2.1 ps and 2.3 ps of the ``hclk`` mean.
 
 3 Port Timing
 =============
@@ -111,7 +112,7 @@ carries an unknown value until its valid is first asserted after reset.
 
 The subsystem has 20 scan chains, shifted at 100 MHz with
 ``scan_en`` and ``scan_mode`` at 1. The chains are listed below, with their
-lengths on the final layout (run 06).
+lengths on the final layout (run 08).
 
 ========== ======= ======================================== ============
 Chains     Clock   Registers                                Length
@@ -146,7 +147,7 @@ the built grid by ``scripts/bump_points.tcl``.
 
 The static IR-drop limit of 2.5% per rail is shared as 0.5% inside each
 partition and 2.0% at the top. The figures below are from the workload
-power at the typical corner (run 07). They rest on the SRAMs' estimated
+power at the typical corner (run 08). They rest on the SRAMs' estimated
 power and typical-only views, so they are estimates. At the top, the
 analysis draws each partition's current at the middle of each of its M5
 supply pins, which overstates the drop at the partition's own terminal
@@ -201,8 +202,51 @@ Paths, accumulator, gates and ports       1.149      2.1%
 Total                                     55.670     100.0%
 ========================================= ========== =======
 
-The same breakdown of the top has not been taken, because the top of
-run 08 has no final database yet.
+The whole subsystem draws 280.2 mW on the same workload run, read in the
+same way from the top's final database of run 08 with the activity of the
+top's synthesized netlist (89.6% of the pins annotated). Each partition
+copy counts with the partition's total above, because its timing view
+states no power. Sign-off read 263.3 mW on the same layout with the final
+netlist's activity. The figure
+is an estimate for the same reasons as the partition's. The groups of the
+whole subsystem are given in the following table, with the partitions
+among the macros.
+
+============== ============= ============== ============= ============
+Group          Internal (mW) Switching (mW) Leakage (mW)  Total (mW)
+============== ============= ============== ============= ============
+Clock network  1.828         2.847          0.001         4.677
+Registers      8.863         0.309          0.016         9.188
+Combinational  0.941         10.080         0.014         11.034
+Macros         19.829        0.000          0.773         255.282
+Total                                                     280.181
+============== ============= ============== ============= ============
+
+The macros' total adds 234.680 mW that Liberty does not state, which is
+the four partitions and the specification's estimate for the top's SRAMs.
+The units of the top are summarized in the following table.
+
+========================================= ========== =======
+Unit                                      Power (mW) Share
+========================================= ========== =======
+Partitions (four copies of 55.670 mW)     222.680    79.5%
+Sequence tables (four 256x64 SRAMs)       23.912     8.5%
+Repair buffers and clones                 9.109      3.3%
+Combined profiles (one 256x32 SRAM)       4.935      1.8%
+Reference multipliers                     4.681      1.7%
+Clock tree                                4.629      1.7%
+Window shapes (one 64x28 SRAM)            4.004      1.4%
+Reference generator and table product     2.139      0.8%
+Broadcast, refit, sequencer and weights   1.736      0.6%
+Lanes 0 to 3                              1.593      0.6%
+AHB side, configuration and resets        0.411      0.1%
+Phasor and rotator B                      0.351      0.1%
+Total                                     280.181    100.0%
+========================================= ========== =======
+
+Outside the partitions, the top's own logic draws 57.5 mW, of which the
+six SRAMs take 32.9 mW. The repair buffers' 9.1 mW is almost all
+switching power. Which nets carry it was not analysed.
 
 7 Firmware
 ==========
@@ -317,24 +361,22 @@ View                 Read-back
 Figures that rest on the SRAMs' typical-only timing views (paths into and
 out of the SRAM macros, and the subsystem's timing models) are estimates.
 
-The views of run 07 passed the read-back. The subsystem's abstract and
-timing models were added after run 07 and have not yet been written from a
-final database.
+Every view of run 08, the subsystem's abstract and timing models among
+them, was written from the final databases by ``make views`` and passed
+the read-back. The subsystem's abstract is 334.80 x 278.64 um with 437
+signal pins, and each of its three timing models has 437 pins, with 152
+setup, 151 hold and 186 clock-to-output arcs at ``clk`` and 56, 55 and 35
+at ``hclk``.
 
 9 Open Items
 ============
 
-Both levels were signed off in run 07, and flat timing of all four
-instances met with budget version 2. A clean rebuild then gave another
-top, because its placement had run at another thread count, and that top
-failed on one port register 49.1 ps from the mean at SS. The flow now pins
-every thread count and balances the top's port registers in its
-clock-tree stage. In run 08 the partition came out as in run 07 and was
-signed off again. The top of run 08 was still being routed when these
-notes were written, so the clock figures of section 2 are still those of
-run 07, and the subsystem's own abstract and timing models have not yet
-been written from a final database. Release 1.1 is not made, and release
-1.0 remains run 06's design.
+Release 1.1 is run 08's design, and both levels gave SIGNOFF PASS in one
+``make signoff`` from a clean checkout. Every figure in these notes comes
+from that run unless a section names another. Release 1.0 remains run 06's
+design and is not signed off.
 
 The timing, power and IR figures that involve the SRAM macros rest on
-their typical-only views and estimated power, so they are estimates.
+their typical-only views and estimated power, so they are estimates. The
+partition's ``stat_ready`` output has no check of its own in the
+testbench, which one surviving mutant shows.

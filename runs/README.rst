@@ -36,8 +36,8 @@ Run   Commit     Level            Stage reached   WNS (ps)  TNS (ps) Hold   Over
 07    0028b50    chest            sign-off        +7.4      0        +10.0  0         0     5,797
 08a   56b8b45    chest_partition  sign-off        +12.2     0        +6.0   0         0     8,203
 08a   56b8b45    chest            sign-off        +14.1     0        +10.0  --        --    --
-08    3f58ed1    chest_partition  sign-off        +12.2     0        +6.0   0         0     8,203
-08    3f58ed1    chest            global route    +2.7      0        +10.0  0         --    --
+08    c2c71b1    chest_partition  sign-off        +12.2     0        +6.0   0         0     8,203
+08    c2c71b1    chest            sign-off        +14.8     0        +9.2   0         0     5,795
 ===== ========== ================ =============== ========= ======== ====== ========= ===== ==========
 
 Run 03 repeats run 02 with the signal layers set in the floorplan (M2 to
@@ -57,11 +57,11 @@ run of run 05, after one ECO round, and rows 05b the sign-off runs of the
 final databases. Rows 06 are run 06's final databases, built from commit
 ``f69414a``, with the figures of their sign-off runs. Rows 08a are the
 clean rebuild of ``56b8b45``, whose top failed sign-off on port-register
-skew (its overflow, DRC and area were not recorded). Rows 08 are built on
-an empty build folder with the flow of ``3f58ed1``. The partition's
-sign-off run gave run 07's figures exactly. The top's row gives the flow's
-own read after global routing, because its detailed routing was still
-running when the row was written.
+skew (its overflow, DRC and area were not recorded). Rows 08 are the
+release run of release 1.1: one ``make -j2 signoff`` from a clean
+checkout of ``c2c71b1``, whose flow is that of ``3f58ed1``, reusing the
+stages of an earlier build from an empty folder with the same keys. Both
+levels gave SIGNOFF PASS, the partition with run 07's figures exactly.
 
 Records:
 
@@ -89,5 +89,7 @@ Records:
 * ``08_release.rst``: the clean rebuild that found the top's port-register
   skew, thread counts in the stage keys, port registers balanced in the
   top's clock-tree stage and checked after each ECO round, the subsystem's
-  abstract and timing models, the testbench's survivors and the
-  partition's workload power. Report excerpts are in ``08_reports/``.
+  abstract and timing models, the testbench's survivors, the workload
+  power of both levels, sign-off PASS of both levels, flat timing
+  (``08_flat_timing/``) and release 1.1. Report excerpts are in
+  ``08_reports/``.
