@@ -178,17 +178,17 @@ estimate egress hold by 32 ps) and gives back what the top did not use.
 6 Slack Before and After
 ========================
 
-Flat timing of run 04 used version 1, and flat timing of run 06, the
-final run, version 2 on the rebuilt partition and top (both modes, slow
-and fast corners, ``scripts/flat_timing.sh``). Every port of every instance
-meets in both runs. The worst setup port of run 06 is ``scan_out[2]`` of
-``u_partition3`` at +89.4 ps at the slow corner, and the worst hold port
-``re_data[13]`` of ``u_partition3`` at +32.2 ps at the fast corner. Each
-instance's own paths meet at +12.05 ps setup and +6.03 ps hold, and the
-whole design at +7.87 ps setup and +6.03 ps hold. Run 05's flat timing,
-also with version 2, is kept in ``runs/05_flat_timing``. The full per-port
-reports are ``runs/04_flat_timing`` and ``runs/06_flat_timing``. The tables
-below are written by ``scripts/budget_tables.py`` from the two runs;
+Flat timing of run 04 used version 1, and flat timing of run 08, the
+release run, version 2 on the final partition and top (both modes, slow
+and fast corners, ``scripts/flat_timing.sh``). Every port of every
+instance meets in both runs. The worst setup port of run 08 is
+``scan_out[3]`` of ``u_partition1`` at +86.0 ps at the slow corner, and
+the worst hold port ``re_data[15]`` of ``u_partition0`` at +35.0 ps at the
+fast corner. Each instance's own paths and the whole design meet at
++12.16 ps setup and +6.03 ps hold. The full per-port reports are
+``runs/04_flat_timing`` and ``runs/08_flat_timing``, and the flat timing
+of runs 05 to 07, also with version 2, is kept beside them. The tables
+below are written by ``scripts/budget_tables.py`` from runs 04 and 08.
 ``scan_en`` and ``scan_mode`` are held by case analysis and have no path.
 
 Slack of each bus of ``u_partition0``, in ps, worst of both modes and corners:
@@ -196,30 +196,30 @@ Slack of each bus of ``u_partition0``, in ps, worst of both modes and corners:
 =============== ===== ========= ========= ========= =========
 Bus             Dir   Setup v1  Setup v2  Hold v1   Hold v2
 =============== ===== ========= ========= ========= =========
-bc_clear        in        209.3     383.8     159.2     103.4
-bc_in_data      in         79.6     306.0      87.8      53.0
-bc_in_pass      in        210.9     349.2     150.4     123.3
-bc_in_start     in        143.6     430.6     184.3      75.3
-bc_in_valid     in        116.8     447.8     187.9      82.6
-bc_out_data     in         74.2     331.3     112.8      69.8
-bc_out_pass     in        198.4     384.2     177.3     109.1
-bc_out_start    in        258.1     331.4     153.2     140.7
-bc_out_valid    in        308.7     444.3      87.4      90.2
-bc_ue           in        182.3     406.3     164.5      96.8
-est_data        out       468.2     402.1      44.4      73.7
-est_valid       out       519.3     407.5      74.8     124.3
-prof_data       out       260.7     385.0      96.1      90.3
-prof_valid      out       559.7     420.0      53.8     115.6
-re_data         in        381.1     449.4      33.8      37.2
-re_ready        out       401.0     276.9     111.0     146.4
-re_valid        in        417.6     557.3     108.5      40.7
-rst_n           in        282.7     484.5     118.8      58.3
+bc_clear        in        209.3     418.6     159.2      86.2
+bc_in_data      in         79.6     303.8      87.8      49.0
+bc_in_pass      in        210.9     329.0     150.4     157.8
+bc_in_start     in        143.6     414.0     184.3      83.4
+bc_in_valid     in        116.8     418.3     187.9      97.0
+bc_out_data     in         74.2     342.9     112.8      73.8
+bc_out_pass     in        198.4     344.4     177.3     143.8
+bc_out_start    in        258.1     318.2     153.2     141.5
+bc_out_valid    in        308.7     443.4      87.4      87.5
+bc_ue           in        182.3     420.5     164.5      80.8
+est_data        out       468.2     401.7      44.4      87.5
+est_valid       out       519.3     407.9      74.8     124.7
+prof_data       out       260.7     397.4      96.1     104.2
+prof_valid      out       559.7     402.8      53.8     130.9
+re_data         in        381.1     436.8      33.8      35.0
+re_ready        out       401.0     271.2     111.0     146.2
+re_valid        in        417.6     557.7     108.5      40.2
+rst_n           in        282.7     493.3     118.8      52.7
 scan_en         in           --        --        --        --
-scan_in         in        185.3     239.1     123.9      74.3
+scan_in         in        185.3     210.3     123.9      71.7
 scan_mode       in           --        --        --        --
-scan_out        out       197.4     132.4     204.8     228.6
-stat_overflow   out       385.4     425.6     162.8     125.7
-stat_ready      out       518.1     493.1      70.3      84.7
+scan_out        out       197.4     121.3     204.8     232.6
+stat_overflow   out       385.4     412.6     162.8     138.1
+stat_ready      out       518.1     489.7      70.3      86.1
 =============== ===== ========= ========= ========= =========
 
 Slack of each bus of ``u_partition1``, in ps, worst of both modes and corners:
@@ -227,30 +227,30 @@ Slack of each bus of ``u_partition1``, in ps, worst of both modes and corners:
 =============== ===== ========= ========= ========= =========
 Bus             Dir   Setup v1  Setup v2  Hold v1   Hold v2
 =============== ===== ========= ========= ========= =========
-bc_clear        in        197.1     375.7     170.5     110.8
-bc_in_data      in         56.9     307.4      83.0      48.5
-bc_in_pass      in        203.1     350.7     157.8     121.6
-bc_in_start     in        129.1     421.6     197.4      83.7
-bc_in_valid     in        101.7     428.3     201.5     101.0
-bc_out_data     in         88.7     318.4     120.0      75.8
-bc_out_pass     in        190.4     384.6     184.7     108.4
-bc_out_start    in        250.6     332.5     160.9     139.3
-bc_out_valid    in        297.9     433.0      97.6     100.0
-bc_ue           in        168.3     398.1     170.7     107.9
-est_data        out       463.2     417.6      44.8      91.4
-est_valid       out       447.0     328.6     104.6     155.3
-prof_data       out       223.6     339.4     119.4     119.9
+bc_clear        in        197.1     413.2     170.5      91.1
+bc_in_data      in         56.9     309.0      83.0      43.8
+bc_in_pass      in        203.1     331.5     157.8     155.5
+bc_in_start     in        129.1     409.2     197.4      87.7
+bc_in_valid     in        101.7     406.5     201.5     108.5
+bc_out_data     in         88.7     334.5     120.0      76.2
+bc_out_pass     in        190.4     347.3     184.7     141.2
+bc_out_start    in        250.6     318.8     160.9     140.6
+bc_out_valid    in        297.9     435.2      97.6      94.6
+bc_ue           in        168.3     413.1     170.7      87.9
+est_data        out       463.2     413.1      44.8      91.4
+est_valid       out       447.0     328.1     104.6     156.6
+prof_data       out       223.6     336.8     119.4     124.6
 prof_valid      out          --        --        --        --
-re_data         in        243.8     393.8      69.3      61.1
-re_ready        out       368.8     243.9     125.1     158.6
-re_valid        in        482.9     542.3      84.7      46.5
-rst_n           in        282.4     485.5     118.9      57.1
+re_data         in        243.8     410.7      69.3      58.8
+re_ready        out       368.8     251.9     125.1     160.9
+re_valid        in        482.9     551.1      84.7      42.0
+rst_n           in        282.4     494.8     118.9      51.0
 scan_en         in           --        --        --        --
-scan_in         in        205.8     267.2      90.2      67.3
+scan_in         in        205.8     268.9      90.2      60.2
 scan_mode       in           --        --        --        --
-scan_out        out       160.8     104.8     207.4     219.3
-stat_overflow   out       345.9     376.7     179.2     150.7
-stat_ready      out       471.3     438.6      91.2     107.3
+scan_out        out       160.8      86.0     207.4     230.9
+stat_overflow   out       345.9     372.3     179.2     153.5
+stat_ready      out       471.3     435.8      91.2     109.6
 =============== ===== ========= ========= ========= =========
 
 Slack of each bus of ``u_partition2``, in ps, worst of both modes and corners:
@@ -258,30 +258,30 @@ Slack of each bus of ``u_partition2``, in ps, worst of both modes and corners:
 =============== ===== ========= ========= ========= =========
 Bus             Dir   Setup v1  Setup v2  Hold v1   Hold v2
 =============== ===== ========= ========= ========= =========
-bc_clear        in        228.1     328.6     158.1     147.7
-bc_in_data      in        152.9     355.9      43.0      51.8
-bc_in_pass      in        204.9     410.4     155.9      94.4
-bc_in_start     in        152.3     390.0     183.6      91.4
-bc_in_valid     in        123.0     409.4     186.5      95.1
-bc_out_data     in        218.7     362.7      74.3      45.6
-bc_out_pass     in        209.5     375.6     166.7      94.7
-bc_out_start    in        249.8     422.7     161.8      99.4
-bc_out_valid    in        306.8     403.2      88.8     103.3
-bc_ue           in        171.2     352.8     170.9     113.6
-est_data        out       481.0     458.5      40.6      68.9
-est_valid       out       476.6     425.9      97.8     116.0
-prof_data       out       210.2     334.4     125.6      95.4
+bc_clear        in        228.1     366.2     158.1     114.1
+bc_in_data      in        152.9     354.6      43.0      52.9
+bc_in_pass      in        204.9     406.0     155.9      99.1
+bc_in_start     in        152.3     364.6     183.6     125.1
+bc_in_valid     in        123.0     399.3     186.5     101.3
+bc_out_data     in        218.7     307.4      74.3      55.9
+bc_out_pass     in        209.5     417.3     166.7      87.7
+bc_out_start    in        249.8     378.3     161.8     113.1
+bc_out_valid    in        306.8     391.9      88.8     110.2
+bc_ue           in        171.2     359.6     170.9     105.9
+est_data        out       481.0     461.8      40.6      67.2
+est_valid       out       476.6     399.8      97.8     112.7
+prof_data       out       210.2     344.2     125.6     110.1
 prof_valid      out          --        --        --        --
-re_data         in        224.8     317.6      71.5      70.6
-re_ready        out       395.0     273.1     119.2     146.2
-re_valid        in        404.1     513.4     115.3      50.1
-rst_n           in        300.7     470.1     102.6      50.2
+re_data         in        224.8     304.8      71.5      81.4
+re_ready        out       395.0     262.6     119.2     141.7
+re_valid        in        404.1     482.6     115.3      65.6
+rst_n           in        300.7     466.6     102.6      56.5
 scan_en         in           --        --        --        --
-scan_in         in        138.9     229.6     115.3      73.8
+scan_in         in        138.9     198.5     115.3      68.6
 scan_mode       in           --        --        --        --
-scan_out        out       121.1     109.6     247.3     221.7
-stat_overflow   out       341.2     370.9     191.8     160.8
-stat_ready      out       441.2     442.3     116.5     115.5
+scan_out        out       121.1     150.6     247.3     223.8
+stat_overflow   out       341.2     391.6     191.8     149.2
+stat_ready      out       441.2     454.9     116.5     108.7
 =============== ===== ========= ========= ========= =========
 
 Slack of each bus of ``u_partition3``, in ps, worst of both modes and corners:
@@ -289,29 +289,28 @@ Slack of each bus of ``u_partition3``, in ps, worst of both modes and corners:
 =============== ===== ========= ========= ========= =========
 Bus             Dir   Setup v1  Setup v2  Hold v1   Hold v2
 =============== ===== ========= ========= ========= =========
-bc_clear        in        239.8     338.0     147.4     124.2
-bc_in_data      in        115.4     291.9      49.4      49.3
-bc_in_pass      in        217.0     422.2     144.3      82.6
-bc_in_start     in        158.3     400.2     178.2      81.4
-bc_in_valid     in        134.6     428.4     176.2      76.4
-bc_out_data     in        223.7     372.3      32.3      41.2
-bc_out_pass     in        243.8     397.8     101.6      72.6
-bc_out_start    in        264.0     435.4     147.0      87.2
-bc_out_valid    in        319.9     432.5      76.7      77.8
-bc_ue           in        186.8     363.7     160.0     100.5
-est_data        out       478.9     439.3      53.9      70.1
-est_valid       out       537.7     471.4      72.7      94.1
-prof_data       out       286.1     388.9     101.3     102.2
+bc_clear        in        239.8     373.9     147.4     106.9
+bc_in_data      in        115.4     291.8      49.4      49.4
+bc_in_pass      in        217.0     417.0     144.3      88.1
+bc_in_start     in        158.3     377.1     178.2     113.1
+bc_in_valid     in        134.6     410.6     176.2      90.3
+bc_out_data     in        223.7     307.6      32.3      51.0
+bc_out_pass     in        243.8     428.4     101.6      76.9
+bc_out_start    in        264.0     391.3     147.0     100.4
+bc_out_valid    in        319.9     413.7      76.7      90.6
+bc_ue           in        186.8     368.7     160.0      90.7
+est_data        out       478.9     425.6      53.9      67.6
+est_valid       out       537.7     471.4      72.7      92.7
+prof_data       out       286.1     383.5     101.3      96.0
 prof_valid      out          --        --        --        --
-re_data         in        363.7     371.4      33.2      32.2
-re_ready        out       405.6     300.9     112.9     119.6
-re_valid        in        461.4     502.8      92.1      57.2
-rst_n           in        301.5     471.6     102.2      48.7
+re_data         in        363.7     368.3      33.2      39.6
+re_ready        out       405.6     298.8     112.9     119.3
+re_valid        in        461.4     513.4      92.1      56.1
+rst_n           in        301.5     467.1     102.2      56.1
 scan_en         in           --        --        --        --
-scan_in         in        182.3     206.2     146.6     105.0
+scan_in         in        182.3     193.8     146.6     100.9
 scan_mode       in           --        --        --        --
-scan_out        out       145.0      89.4     249.7     250.1
-stat_overflow   out       379.1     359.8     169.8     152.9
-stat_ready      out       511.2     462.5      78.3      95.2
+scan_out        out       145.0      93.4     249.7     250.8
+stat_overflow   out       379.1     386.5     169.8     134.0
+stat_ready      out       511.2     489.7      78.3      76.6
 =============== ===== ========= ========= ========= =========
-

@@ -186,17 +186,41 @@ The new ``full_scale`` run also catches the partition's mutant 7 (the
 mutant 11. With the changed testbench, ``signoff run --only
 bench,coverage,mutants -j 2`` passed at both levels:
 
-========== ====== ============== ============= ============ ==============
-Level      Runs   Lines, branches Mutants, all Control      Survivors
-========== ====== ============== ============= ============ ==============
-top        10     99.3%, 99.1%   29 of 30      17 of 20     19, 103, 104,
-                                                            108
-partition  10     98.5%, 97.8%   29 of 30      19 of 20     22, 102
-========== ====== ============== ============= ============ ==============
+========== ====== =============== ============= ============ ==============
+Level      Runs   Lines, branches Mutants, all  Control      Survivors
+========== ====== =============== ============= ============ ==============
+top        10     99.3%, 99.1%    29 of 30      17 of 20     19, 103, 104,
+                                                             108
+partition  10     98.5%, 97.8%    29 of 30      19 of 20     22, 102
+========== ====== =============== ============= ============ ==============
 
-The partition's survivors 22 (a Booth digit of the stage-4 twiddle
-multiplier) and 102 (``reading`` in the RE buffer) were not analysed. No
-case drives a tap past the 16-bit limit, so the saturating arms of
+The partition's two survivors were analysed after the run from the RTL and
+from short simulations in a scratch copy, not by a proof.
+
+Mutant 22 inverts bit 14 of the stage-4 twiddle's imaginary part in the
+doubling term of the top Booth digit, which covers bits 15 to 13
+(``chest_cmul.sv``, line 76). A sweep of the multiplier over all 65,536
+operands, with four multiplicands, gave a different product only for
+operands from 24,576 to 32,767. Every entry of the sine table lies between 0 and 16,384
+(``chest_trig.sv``), and the quadrant mapping only negates it, so no
+twiddle reaches that range. At +16,384 the mutant also sets the doubling
+term, but the single term takes priority in ``booth_row``. Mutant 22 is
+therefore taken as changing no port, and stays listed as a survivor.
+
+Mutant 102 holds ``reading`` of the RE buffer at 0 (``chest_re_buffer.sv``,
+line 106). While a buffer is read, ``stat_ready`` should report whether the
+other buffer is full, but the mutant reports the buffer under read, which
+stays full until its last read. This does change a partition port. A
+partition bench in the scratch copy that fills one buffer, runs its pass A
+and sends no second buffer saw ``stat_ready`` fall 5 cycles into the read
+in the design and 260 cycles into it with the mutant. The top's sequencer
+reads ``stat_ready`` only while no subband is in flight, and the pass A
+read always falls while one is, so the top's testbench cannot see it. A
+check of each partition's ``stat_ready`` against the interface
+specification is needed, and is not yet in the testbench, so mutant 102 is
+an open survivor.
+
+No case drives a tap past the 16-bit limit, so the saturating arms of
 ``saturate_tap`` stay uncovered, and ``timing_data`` is not judged between
 reports.
 
@@ -228,53 +252,146 @@ Sign-off read 53.668 mW on the same database with the final netlist's
 activity. The 2.0 mW (3.7%) between them was not split into its causes.
 The unit table is in ``08_reports/power_partition.txt`` and in the
 integration notes, section 6. Every macro figure adds the specification's
-SRAM estimate, so the table is an estimate. The top's breakdown was not
-taken, because the top has no final database in this run.
+SRAM estimate, so the table is an estimate.
+
+The top's breakdown was taken on its final database of this run with the
+activity of the top's synthesized netlist, the partitions running their
+RTL (89.6% of the pins annotated). Each partition copy counts with the
+partition's total of 55.670 mW:
+
+============== ============= ============== ============= ============
+Group          Internal (mW) Switching (mW) Leakage (mW)  Total (mW)
+============== ============= ============== ============= ============
+Clock network  1.828         2.847          0.001         4.677
+Registers      8.863         0.309          0.016         9.188
+Combinational  0.941         10.080         0.014         11.034
+Macros         19.829        0.000          0.773         255.282
+Total                                                     280.181
+============== ============= ============== ============= ============
+
+Sign-off read 263.251 mW for the same top. The 16.9 mW (6.4%) between
+them is about four times the partition's own difference, and was not
+split into its causes either. The top's own logic draws 57.5 mW, of which
+the six SRAMs take 32.9 mW and the repair buffers 9.1 mW
+(``08_reports/power_top.txt``).
 
 6 Build and Sign-Off
 ====================
 
-The build folder was empty at the start. ``make -j2 views-partition
-build/flow/chest/3_5_scan.odb`` built the partition to its views and the
-top to its scan stitch, and ``make -j2 signoff`` then ran the partition's
-sign-off steps beside the top's clock-tree stage. That clock-tree stage
-was the first build of section 2.2 and was stopped, and ``make
-views-top`` built the top again from the clock tree with the flow of
-``3f58ed1``.
+The build folder was empty at the start of the run. ``make -j2
+views-partition build/flow/chest/3_5_scan.odb`` built the partition to its
+views and the top to its scan stitch, and ``make -j2 signoff`` then ran the
+partition's sign-off steps beside the top's clock-tree stage. That
+clock-tree stage was the first build of section 2.2 and was stopped, and
+``make views-top`` built the top again from the clock tree with the flow
+of ``3f58ed1``, to global routing.
 
-The partition came out with run 07's figures exactly, and its sign-off
-run gave SIGNOFF PASS with 28 checks (``08_reports/signoff_partition.txt``):
+The release run was then one ``make -j2 signoff`` from a clean checkout of
+``c2c71b1``, in the same build folder. Every stage whose key matched was
+reused, which was every partition stage and the top up to global routing.
+The top was built from detailed routing on. The top's flow read:
 
-============================ ============== ==============
-Figure                       Run 07         Run 08
-============================ ============== ==============
-Setup slack                  +12.162 ps     +12.162 ps
-Hold slack                   +6.034 ps      +6.034 ps
-Power on the workload        53.668 mW      53.668 mW
-Cell area                    8,202.9 um2    8,202.9 um2
-Port-register skew, SS       27.1 ps        27.1 ps
-Port-register skew, TT       --             25.2 ps
-Port-register skew, FF       --             23.7 ps
-Mutant survivors             --             22, 102
-============================ ============== ==============
+========================== ============ ============ ====================
+Stage                      Setup (ps)   Hold (ps)    Port-register skew
+========================== ============ ============ ====================
+Global route               +2.7         +10.0        --
+First ECO round, before    -33.0        -4.2         --
+First ECO round, repaired  +13.5        +10.0        19.4 ps at SS
+Second ECO round, before   -29.4        +9.5         --
+Second ECO round, repaired +14.8        +10.0        19.5 ps at SS
+Final                      +14.8        +9.2         19.6 ps at SS
+========================== ============ ============ ====================
 
-Its scan, SLVT and utilization checks passed (4 chains of 64 bits, 0.7%,
-53.91%). ``signoff run signoff/chest_partition.toml --release -j 5`` with
-its own output folder then gave SIGNOFF PASS with 29 checks, ``record``
-among them, which compared the figures with run 07's
-(``08_reports/release_partition.txt``). The top's flow read +2.7 ps setup and +10.0 ps hold after global
-routing (run 07: +2.2 ps and +10.0 ps).
+Detailed routing ended with no violation. Both ECO rounds reported
+``clkbuf_2_3_0_clk_regs`` as an upsized clock leaf at 104 ps of sink slew,
+but the clock-tree stage had already made it a BUFx16f, and the rounds
+replaced it with the same cell. The slew comes from the wire to the clock
+gate's pin, not from the driver. The clock-tree stage's comment expects
+the rounds to find no such pin, which is not so, but the replacement
+changes no cell. The port-register skew stayed at 19.4 to 19.6 ps through
+both rounds.
 
-7 Not Run
+Both levels gave SIGNOFF PASS with ``--record``
+(``08_reports/signoff_partition.txt``, ``08_reports/signoff_top.txt``):
+
+============================ ============== ============== ==============
+Figure                       Run 07         Partition 08   Top 08
+============================ ============== ============== ==============
+Setup slack                  +12.2 / +7.4   +12.162 ps     +14.763 ps
+Hold slack                   +6.0 / +10.0   +6.034 ps      +9.241 ps
+Power on the workload        53.67 / 263.26 53.668 mW      263.251 mW
+Cell area                    8,203 / 5,797  8,202.9 um2    5,794.6 um2
+Port-register skew, SS       27.1 / --      27.1 ps        19.6 ps
+Port-register skew, TT       --             25.2 ps        13.8 ps
+Port-register skew, FF       --             23.7 ps        11.6 ps
+Static IR drop, VDD and VSS  --             0.45%, 0.46%   1.38%, 1.83%
+Mutant survivors             --             22, 102        19, 103, 104,
+                                                           108
+============================ ============== ============== ==============
+
+The run 07 column gives the partition's figure and then the top's. The
+top's ``hclk`` port registers stood within 2.3 ps of their mean at every
+corner, against 101.7 ps. The lines of the top's port-register check:
+
+::
+
+  port_skew/func/SS/clk  0.019583 ns (at most 0.04069),
+    g_lane[3].u_lane/pin_est_data[16]$_DFF_P_/CLK at 0.2955, mean 0.3151;
+    0 of 305 port registers over
+  port_skew/func/TT/clk  0.013844 ns (at most 0.04069), ... 0 of 305 over
+  port_skew/func/FF/clk  0.011593 ns (at most 0.04069), ... 0 of 305 over
+
+Every project check of ``make signoff`` passed, and the make ended with
+"make signoff: every step passed". Scan shifted all 4 partition chains of
+1,115 flip-flops and all 20 top chains (90 to 1,953 flip-flops). The
+four-state reset check passed 11 of 11 cases, SLVT stood at 0.7% and 0.5%,
+partition utilization at 53.91%, and the outline and channel checks
+passed. The broadcast took 4 cycles with no skew and the refit loop 11.
+
+Flat timing of all four instances met in both modes at both corners
+(``08_flat_timing/``). The whole design and each instance's own paths met
+at +12.16 ps setup and +6.03 ps hold. The worst port of each instance,
+over both modes and corners:
+
+============== ============== ===============================
+Instance       Setup (ps)     Hold (ps)
+============== ============== ===============================
+u_partition0   +121.34        +34.97 (``re_data[15]``)
+u_partition1   +85.99         +42.04 (``re_valid``)
+u_partition2   +150.57        +52.85 (``bc_in_data[6]``)
+u_partition3   +93.42         +39.65 (``re_data[13]``)
+============== ============== ===============================
+
+The worst setup port of every instance is a ``scan_out`` bit in mode
+``func``.
+
+7 Release 1.1
+=============
+
+``signoff run --release -j 5`` ran at each level with its own output
+folder after the make. The partition gave SIGNOFF PASS with 29 checks
+earlier in the run (``08_reports/release_partition.txt``), on the same
+database and figures. The top gave SIGNOFF PASS with 30 checks, and its
+``record`` check passed 17 of 17 figures against the row that the make had
+just written (``08_reports/release_top.txt``).
+
+``make views`` read every view back, the subsystem's abstract and three
+timing models among them (``08_reports/views.txt``). ``bash .ci/run`` on a
+clean clone of ``c2c71b1`` with an empty HOME passed 8 of 8 steps in
+1,900 s (``08_reports/ci.txt``).
+
+Release 1.1 is commit ``5e47d42``, tagged ``v1.1``. It holds the figures
+of this run in ``runs/signoff.csv`` and shares every stage key with
+``c2c71b1``. Release 1.0 stays run 06's design, not signed off.
+
+8 Not Run
 =========
 
-* The top's detailed routing, both ECO rounds with their skew checks, the
-  split and final stages, its views and its sign-off run had not finished
-  when this record was written. The top of the current flow is therefore
-  not signed off, and the port-register skew of a routed top is not
-  known.
-* ``signoff run --release`` was not run at the top, flat timing was not
-  run, and the tables of Partition Port Budgets, section 6, are still
-  those of run 06.
-* ``bash .ci/run`` was not run on a clean clone.
-* Release 1.1 was not made.
+* No partition-level test answers mutant 102, so it stays an open
+  survivor (section 4).
+* The cause of the 48.6 ps against 20.8 ps read of one register in the two
+  clock-tree builds (section 2.2) was not found.
+* The 6.4% between the top's power split and sign-off's figure was not
+  split into its causes.
+* ``make lvs`` of the flow was not run, since it fails as installed.
+  Sign-off's own LVS passed at both levels.

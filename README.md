@@ -11,68 +11,74 @@ needs in `doc/integration.rst`.
 
 ## Targets and results
 
-The table gives each target of the specification against its measured figure and the run that gave it.
-Timing is with extracted parasitics at the slow corner (setup) and fast corner (hold), 5% OCV. The SRAM
-macros have typical-only timing views, so paths through them, and the power and IR figures, are estimates.
+The table gives each target of the specification against its measured figure and the run that gave it. Every
+figure is from run 08, the release run of release 1.1, built by one `make -j2 signoff` from a clean checkout
+(`runs/08_release.rst`). Timing is with extracted parasitics at the slow corner (setup) and fast corner (hold),
+5% OCV. The SRAM macros have typical-only timing views, so paths through them, and the power and IR figures,
+are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, slow corner, 25 ps uncertainty | slack >= 0 | partition +12.2 ps; top +7.4 ps | `signoff`, run 07 |
-| Hold, fast corner, 8 ps uncertainty | slack >= 0 | partition +6.0 ps; top +10.0 ps | `signoff`, run 07 |
-| Flat setup and hold, every instance, budget version 2 | slack >= 0 | whole design +7.42 ps setup, +6.03 ps hold; each instance +12.16 / +6.03 ps; every port meets (worst +85.9 / +31.4 ps) | `scripts/flat_timing.sh`, run 07 |
-| Subband interval | at most 640 cycles | 640 | bench `workload`, run 07 |
-| Symbol, first RE to last estimate | at most 43,840 cycles | 34,293 | bench `workload`, run 07 |
-| Broadcast to all four partitions | same cycle, at most 4 cycles | 4, skew 0 | `scripts/check_latency.sh`, run 07 |
-| Refit loop | at most 24 cycles | 11 | `scripts/check_latency.sh`, run 07 |
-| SLVT share | at most 32% of cells | partition 0.7%, top 0.6% | `scripts/check_vt.tcl`, run 07 |
-| Partition utilization | 54% routed, within 2 points | 53.91% | `scripts/check_utilization.tcl`, run 07 |
-| Partition outline | at most 18,300 um2 | 133.92 x 133.92 um, 17,935 um2 | `signoff` goals, run 07 |
-| Subsystem outline | at most 94,800 um2, about 1.2:1, long side south | 334.80 x 278.64 um, 93,289 um2, 1.202 | `scripts/check_outline.tcl`, run 07 |
-| Plain channel between partitions | at most 12 um | 10.78 um | `scripts/check_outline.tcl`, run 07 |
-| Routing layers | partition M1-M5, top M1-M7, power M8-M9 | routed so, no marker at either level | `signoff` routing, run 07 |
-| DRC and LVS | no class beyond a stock block's | partition pass; top pass (191 of 952 windows); LVS passes at both levels | `signoff` drc and lvs, run 07 |
-| Static IR drop | 0.5% partition, 2.0% top | partition 0.45% VDD, 0.46% VSS; top 1.38% VDD, 1.83% VSS | `signoff` ir, run 07 (estimate) |
-| Pin slew | at most 320 ps | partition 257 ps; top 269 ps (worst of all corners) | `signoff` electrical, run 07 |
-| Clock-pin slew at TT | at most 60 ps | partition 29.4 ps; top passes | `signoff` clocks, run 07 |
-| Port-register skew | within 40.7 ps of the mean, 30.7 ps with the flow's margin | partition 27.1 ps at SS, 25.2 ps at TT, 23.7 ps at FF (runs 07 and 08); top of run 08 14.5 ps at SS and 10.0 ps at FF on estimated wires, routed figure not yet measured | `signoff` clocks, run 08; top from its clock-tree stage (estimate) |
-| Clock tree | partitions' registers with the top's | top registers 323.7 ps, partitions' registers 344.6 ps at SS (means); 206.2 against 228.8 ps at FF | `scripts/clock_report.tcl`, run 07 |
-| Power on the workload | (reported) | partition 53.67 mW; top 263.3 mW (whole subsystem) | `signoff` power, run 07 (estimate) |
-| Scan chains | every chain shifts | partition 4 of 4 (1,115 flip-flops each); top 20 of 20 (90 to 1,953 flip-flops) | `scripts/check_scan.sh`, run 07 |
-| Four-state reset check | no control output unknown after reset | pass at both levels (11 of 11) | `scripts/check_xprop.sh`, run 07 |
-| Cells after synthesis | 81,000 partition, 45,000 top (size check) | 65,026 and 41,241 | `signoff` size, run 07 |
-| Testbench, coverage, mutants | pass | partition pass; top pass | `signoff`, run 07 |
+| Setup, slow corner, 25 ps uncertainty | slack >= 0 | partition +12.2 ps; top +14.8 ps | `signoff`, run 08 |
+| Hold, fast corner, 8 ps uncertainty | slack >= 0 | partition +6.0 ps; top +9.2 ps | `signoff`, run 08 |
+| Flat setup and hold, every instance, budget version 2 | slack >= 0 | whole design and each instance +12.16 ps setup, +6.03 ps hold; every port meets (worst +86.0 / +35.0 ps) | `scripts/flat_timing.sh`, run 08 |
+| Subband interval | at most 640 cycles | 640 | bench `workload`, run 08 |
+| Symbol, first RE to last estimate | at most 43,840 cycles | 34,293 | bench `workload`, run 08 |
+| Broadcast to all four partitions | same cycle, at most 4 cycles | 4, skew 0 | `scripts/check_latency.sh`, run 08 |
+| Refit loop | at most 24 cycles | 11 | `scripts/check_latency.sh`, run 08 |
+| SLVT share | at most 32% of cells | partition 0.7%, top 0.5% | `scripts/check_vt.tcl`, run 08 |
+| Partition utilization | 54% routed, within 2 points | 53.91% | `scripts/check_utilization.tcl`, run 08 |
+| Partition outline | at most 18,300 um2 | 133.92 x 133.92 um, 17,935 um2 | `signoff` goals, run 08 |
+| Subsystem outline | at most 94,800 um2, about 1.2:1, long side south | 334.80 x 278.64 um, 93,289 um2, 1.202 | `scripts/check_outline.tcl`, run 08 |
+| Plain channel between partitions | at most 12 um | 10.78 um | `scripts/check_outline.tcl`, run 08 |
+| Routing layers | partition M1-M5, top M1-M7, power M8-M9 | routed so, no marker at either level | `signoff` routing, run 08 |
+| DRC and LVS | no class beyond a stock block's | no marker at either level (partition 40 of 196 windows, top 191 of 952); LVS passes at both levels | `signoff` drc and lvs, run 08 |
+| Static IR drop | 0.5% partition, 2.0% top | partition 0.45% VDD, 0.46% VSS; top 1.38% VDD, 1.83% VSS | `signoff` ir, run 08 (estimate) |
+| Pin slew | at most 320 ps | partition 257 ps; top 284 ps (worst of all corners) | `signoff` electrical, run 08 |
+| Clock-pin slew at TT | at most 60 ps | partition 29.4 ps; top 31.5 ps | `signoff` clocks, run 08 |
+| Port-register skew, `clk` | within 40.7 ps of the mean, 30.7 ps with the flow's margin | partition 27.1 ps at SS, 25.2 ps at TT, 23.7 ps at FF; top 19.6 ps at SS, 13.8 ps at TT, 11.6 ps at FF | `signoff` clocks, run 08 |
+| Port-register skew, `hclk` | within 101.7 ps of the mean | top 2.1 ps at SS, 2.1 ps at TT, 2.3 ps at FF | `signoff` clocks, run 08 |
+| Clock tree | partitions' registers with the top's | top registers 315.1 ps, partitions' registers 336.5 ps at SS (means); 199.8 against 222.3 ps at FF | `scripts/clock_report.tcl`, run 08 |
+| Power on the workload | (reported) | partition 53.67 mW; top 263.25 mW (whole subsystem) | `signoff` power, run 08 (estimate) |
+| Scan chains | every chain shifts | partition 4 of 4 (1,115 flip-flops each); top 20 of 20 (90 to 1,953 flip-flops) | `scripts/check_scan.sh`, run 08 |
+| Four-state reset check | no control output unknown after reset | pass at both levels (11 of 11) | `scripts/check_xprop.sh`, run 08 |
+| Cells after synthesis | 81,000 partition, 45,000 top (size check) | 65,026 and 41,241 | `signoff` size, run 08 |
+| Testbench, coverage, mutants | pass | partition pass; top pass; survivors listed in `runs/08_release.rst` | `signoff`, run 08 |
 
 ## Status
 
-The figures in the table above are those of run 07 (commit `0028b50`), in which both levels gave **SIGNOFF
-PASS**. Run 07 is not yet a release. A clean rebuild of `56b8b45` with `make -j2 signoff THREADS=10
-SIGNOFF_JOBS=5` gave the partition again with run 07's figures exactly, but placed the top at 10 threads
-where run 07 had placed it at 4, and that top failed sign-off on one port register 49.1 ps from the mean at
-SS (limit 40.7 ps). Run 08 (`runs/08_release.rst`) answers it:
+Release 1.1 is commit `5e47d42`, tagged `v1.1`. It is run 08's design, and it is signed off:
 
-- Every stage's thread count is fixed in the Makefile and keyed.
-- The top's clock-tree stage balances the port registers to 15 ps of the mean and sizes the trunk buffer
-  that the ECO rounds used to upsize. A check after each ECO round and on the final database stops the flow
-  above 30.7 ps.
-- `make views` also writes the subsystem's own LEF abstract and Liberty models.
-- The testbench checks that `est_data` holds between estimates and has a full-scale run.
+- `make -j2 signoff` from a clean checkout (commit `c2c71b1`, whose stages `5e47d42` shares) gave **SIGNOFF
+  PASS** at both levels (partition 28 checks, top 29 checks), and every project check passed (scan, four-state reset, SLVT, utilization, outline, latency and flat timing).
+- `signoff run --release`, each level with its own `--out`, gave **SIGNOFF PASS** for `chest_partition`
+  (29 checks) and **SIGNOFF PASS** (30 checks, `record` among them) for `chest`.
+- `bash .ci/run` passed on a clean clone of `c2c71b1` with an empty HOME (8 of 8 steps, 1,900 s).
+- `make views` wrote every view from the final databases and read each one back, the subsystem's own LEF
+  abstract and Liberty models among them.
 
-State of run 08, built on an empty build folder with the flow of commit `3f58ed1`:
+Release 1.0 (commit `99c2a83`, tag `v1.0`) is run 06's design and is not signed off. Run 07 was signed off but
+did not rebuild: a clean rebuild of its flow placed the top at another thread count and failed on one port
+register 49.1 ps from the mean at SS. Every stage's thread count is now fixed in the Makefile and keyed, and
+the top's clock-tree stage balances its port registers to 15 ps of the mean, with a check at 30.7 ps after
+each ECO round and on the final database.
 
-- `chest_partition`: rebuilt with run 07's figures exactly (setup +12.162 ps, hold +6.034 ps, 53.668 mW,
-  8,202.9 um2). `signoff run` with `--record` gave **SIGNOFF PASS** (28 checks), and `signoff run --release`
-  gave **SIGNOFF PASS** (29 checks, `record` among them). Scan, SLVT and utilization passed.
-- `chest`: the clock tree holds the port registers within 14.5 ps of the mean at SS and 10.0 ps at FF on
-  estimated wires. Before balancing, the tree builder left `g_lane[3].u_lane/pin_est_data[10]`, the register
-  of the rebuild's failure, 48.6 ps early. Routing was still running when
-  this commit was made, so the top of the current flow has no final database and no sign-off run.
-- Release 1.1 is not made. Release 1.0 (commit `99c2a83`, tag `v1.0`) is run 06's design and is not signed
-  off. `signoff run --release` has not been run at the top, and `bash .ci/run` was not run on a clean clone
-  of this commit.
+Known weaknesses of release 1.1:
 
-Known weaknesses: the ECO rounds' design repair runs without a parasitics estimate (EST-0027), the split
-stage's 150 ps wire rule has no margin study, the top's ECO rounds lose part of their repair in legalization
-and routing, and the mutants check leaves survivors that the run record lists with their analysis.
+- The ECO rounds' design repair runs without a parasitics estimate (EST-0027), so it sees no wires.
+- The split stage's 150 ps wire rule has no margin study.
+- The top's first ECO round loses about 43 ps of setup in legalization and routing, which the second round
+  repairs.
+- The ECO rounds still report the trunk buffer `clkbuf_2_3_0_clk_regs` as upsized. The clock-tree stage
+  already made it a BUFx16f, and its routed clock-gate pin stays at 104 ps of slew at SS from its wire, so
+  the rounds replace it with the same cell and change nothing.
+- The mutants check leaves survivors: 19, 103, 104 and 108 at the top and 22 and 102 in the partition.
+  Mutant 102 changes the partition's `stat_ready` port, which the top's testbench cannot see, and has no test
+  yet. The others are argued in `runs/08_release.rst` to change no port, from logs and reasoning, not by proof.
+- The workload power split comes from the synthesized netlists' activity with the testbench's own flip-flop
+  models, and reads 3.7% (partition) and 6.4% (top) above sign-off's figure.
+- The clock-tree stage read the rebuild's failing register 48.6 ps early in one build and 20.8 ps in another,
+  on the same placement. The cause was not found.
 
 ## Layout of the repository
 
@@ -117,6 +123,7 @@ both levels at the slow, typical and fast corners (each written in a session of 
 and SPEF of both levels, the written SDC of both levels and modes, and `constraints/` with both budget
 versions. The subsystem's abstract gives its M8 and M9 grid as the supply pins and obstructs M1 to M7 only,
 so the SoC can route over it between the straps. Its timing models rest on the SRAMs' typical-only views, so
-their figures are estimates. `doc/integration.rst`, section 8, describes each view. `make views` read every
-view of run 07 back and passed (commit `77c47b1`). The subsystem's abstract and timing models were added
-after run 07 and have not yet been written from a final database.
+their figures are estimates. `doc/integration.rst`, section 8, describes each view. The views of release 1.1
+come from run 08's final databases, and `make views` read every one of them back and passed
+(`runs/08_reports/views.txt`). The subsystem's abstract is 334.80 x 278.64 um with 437 signal pins, and each of
+its three timing models has setup, hold and clock-to-output arcs at both `clk` and `hclk`.
