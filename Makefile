@@ -65,7 +65,7 @@ ORFS           = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) --no-print-dire
 
 .PHONY: all synth-partition place-partition abstract-partition ci-partition \
         route-partition views-partition synth-top place-top route-top views-top \
-        views signoff signoff-partition signoff-top clean-flow FORCE
+        views signoff signoff-partition signoff-top clean-flow eco-src FORCE
 all: views-partition views-top
 
 # ----------------------------------------------------------------------------
@@ -307,6 +307,29 @@ synth-top: $(T)/1_synth.v
 place-top: $(T)/3_4_detail_place.odb
 route-top: $(TF)/chest.odb
 views-top: $(TF)/chest_shift.sdc $(TF)/chest.gds $(TF)/chest.png $(TF)/chest.skew
+
+# ----------------------------------------------------------------------------
+# Revision 2 source
+# ----------------------------------------------------------------------------
+
+# Revision 2 is a functional ECO on the released top. rtl/, model/ and tb/
+# stay at revision 1, so that the stages above still build it, and the
+# patches in eco/ are applied to a copy. The copy is written beside its
+# place and synced by content, so unchanged files keep their dates.
+ECO_SRC        := build/eco/src
+ECO_PATCHES    := $(sort $(wildcard eco/*.patch))
+
+eco-src: FORCE
+	@rm -rf $(ECO_SRC).tmp
+	@mkdir -p $(ECO_SRC).tmp $(ECO_SRC)
+	@cp -r rtl model tb $(ECO_SRC).tmp/
+	@for patch in $(ECO_PATCHES); do \
+	  patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC).tmp < $$patch \
+	    || { echo "eco-src: $$patch does not apply"; exit 1; }; \
+	done
+	@rsync -rc --delete $(ECO_SRC).tmp/ $(ECO_SRC)/
+	@rm -rf $(ECO_SRC).tmp
+	@echo "== eco-src: $(words $(ECO_PATCHES)) patches applied"
 
 # ----------------------------------------------------------------------------
 # Subsystem hand-off views

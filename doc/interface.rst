@@ -331,7 +331,7 @@ The registers are listed below. UE ``u`` (0 to 3) uses the base
 ========= =========== ====== ==============================================
 Address   Name        Access Fields
 ========= =========== ====== ==============================================
-0x0000    ID          RO     31:0 = 0x43480001
+0x0000    ID          RO     31:0 = 0x43480001, section 7.6
 0x0004    CTRL        WO     0 START: 1 starts a symbol; reads as 0
 0x0008    STATUS      RO     0 BUSY, 1 OVERFLOW, 15:8 SUBBANDS, 31:16 SYMBOLS
 0x0100+   UE_CFG      RW     0 ENABLE, 1 TABLE, 24:16 PRB
@@ -394,6 +394,35 @@ half writes the upper half and the staging register together into word
 ``w`` of the upper half's address. Reads return the addressed half as
 stored in the table. Both combs of a 273-PRB symbol need at most 3276
 entries.
+
+7.6 Revision 2
+--------------
+
+Revision 2 lets firmware find the partition that dropped RE words, so that
+it can restart that lane's front end alone. It changes two register reads
+and nothing else. Ports, pins, the partition and every timing view are the
+same in both revisions. The reads that differ are listed below.
+
+======== ===== ============ ======================================
+Register Bits  Revision 1   Revision 2
+======== ===== ============ ======================================
+ID       31:0  0x43480001   0x43480002
+STATUS   5:2   0            OVERFLOW_LANE, one bit a partition
+======== ===== ============ ======================================
+
+Bit ``2+k`` of ``STATUS`` (``OVERFLOW_LANE[k]``) is set once partition
+``k``, which RE lane ``k`` feeds, has received a word with no free place.
+The bits of the other partitions stay 0. Each bit is cleared only by the
+core reset ``rst_n``, and ``hresetn`` leaves it as it is.
+``STATUS.OVERFLOW`` keeps its revision-1 behaviour and is set whenever any
+``OVERFLOW_LANE`` bit is, apart from the two cycles below.
+
+A read returns the ``STATUS`` word of the ``clk`` cycle in which the core
+performs it. ``OVERFLOW_LANE[k]`` is part of that word from the first
+``clk`` cycle after ``stat_overflow`` of partition ``k`` rises, and
+``OVERFLOW`` from two cycles later. A read performed in those two cycles
+returns ``OVERFLOW_LANE[k]`` at 1 and ``OVERFLOW`` at 0. Every later read
+returns both at 1 until the core reset.
 
 8 AHB-Lite Slave
 ================

@@ -3,7 +3,7 @@
 # ============================================================================
 
 # Usage: DATABASE=build/flow/chest/2_3_pdn.odb openroad -no_init -no_splash -exit scripts/bump_points.tcl
-# Prints the [power] sources of signoff/chest.toml. Fails where a bump
+# Prints the [power] sources of signoff/chest_common.toml. Fails where a bump
 # finds no M9 strap of its net under its pad.
 
 proc fail {message} {
