@@ -26,7 +26,8 @@ for tool in verilator timeout "$python"; do
 done
 [[ -f $design ]] || fail "no $design"
 [[ -n ${FLOW_HOME:-} ]] || fail "FLOW_HOME is not set"
-root=$(cd "$(dirname "$design")" && pwd)
+# Paths in a design JSON count from the project's root, as in signoff.
+root=$repo
 cd "$root" || fail "no $root"
 
 # Sources, bench top, workload plusargs and clock period from design.json
