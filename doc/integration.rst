@@ -173,15 +173,15 @@ the estimate of the specification, which adds 6.5 mW. Sign-off read
 53.7 mW on the same layout with the final netlist's activity. The groups
 are given in the following table.
 
-============== ============= ============== ============= ============
-Group          Internal (mW) Switching (mW) Leakage (mW)  Total (mW)
-============== ============= ============== ============= ============
-Clock network  1.756         2.225          0.001         3.982
-Registers      7.739         0.617          0.012         8.368
-Combinational  4.925         8.086          0.032         13.043
-Macros         23.133        0.000          0.644         30.277
-Total                                                     55.670
-============== ============= ============== ============= ============
+============== ============= ============== ============= ============ ============
+Group          Internal (mW) Switching (mW) Leakage (mW)  Added (mW)   Total (mW)
+============== ============= ============== ============= ============ ============
+Clock network  1.756         2.225          0.001         0.000        3.982
+Registers      7.739         0.617          0.012         0.000        8.368
+Combinational  4.925         8.086          0.032         0.000        13.043
+Macros         23.133        0.000          0.644         6.500        30.277
+Total                                                                  55.670
+============== ============= ============== ============= ============ ============
 
 The units are summarized in the following table, whose shares add to the
 total within rounding.
@@ -212,15 +212,15 @@ is an estimate for the same reasons as the partition's. The groups of the
 whole subsystem are given in the following table, with the partitions
 among the macros.
 
-============== ============= ============== ============= ============
-Group          Internal (mW) Switching (mW) Leakage (mW)  Total (mW)
-============== ============= ============== ============= ============
-Clock network  1.828         2.847          0.001         4.677
-Registers      8.863         0.309          0.016         9.188
-Combinational  0.941         10.080         0.014         11.034
-Macros         19.829        0.000          0.773         255.282
-Total                                                     280.181
-============== ============= ============== ============= ============
+============== ============= ============== ============= ============ ============
+Group          Internal (mW) Switching (mW) Leakage (mW)  Added (mW)   Total (mW)
+============== ============= ============== ============= ============ ============
+Clock network  1.828         2.847          0.001         0.000        4.677
+Registers      8.863         0.309          0.016         0.000        9.188
+Combinational  0.941         10.080         0.014         0.000        11.034
+Macros         19.829        0.000          0.773         234.680      255.282
+Total                                                                  280.181
+============== ============= ============== ============= ============ ============
 
 The macros' total adds 234.680 mW that Liberty does not state, which is
 the four partitions and the specification's estimate for the top's SRAMs.

@@ -238,16 +238,18 @@ flip-flop models with non-blocking updates (``tb/power/``). On the
 partition's final database with the synthesized netlist's activity (95.1%
 of the pins annotated) it reads:
 
-============== ============= ============== ============= ============
-Group          Internal (mW) Switching (mW) Leakage (mW)  Total (mW)
-============== ============= ============== ============= ============
-Clock network  1.756         2.225          0.001         3.982
-Registers      7.739         0.617          0.012         8.368
-Combinational  4.925         8.086          0.032         13.043
-Macros         23.133        0.000          0.644         30.277
-Total                                                     55.670
-============== ============= ============== ============= ============
+============== ============= ============== ============= ============ ============
+Group          Internal (mW) Switching (mW) Leakage (mW)  Added (mW)   Total (mW)
+============== ============= ============== ============= ============ ============
+Clock network  1.756         2.225          0.001         0.000        3.982
+Registers      7.739         0.617          0.012         0.000        8.368
+Combinational  4.925         8.086          0.032         0.000        13.043
+Macros         23.133        0.000          0.644         6.500        30.277
+Total                                                                  55.670
+============== ============= ============== ============= ============ ============
 
+The added column is the SRAM power of the specification's estimates,
+which the Liberty views do not state, so each row adds up to its total.
 Sign-off read 53.668 mW on the same database with the final netlist's
 activity. The 2.0 mW (3.7%) between them was not split into its causes.
 The unit table is in ``08_reports/power_partition.txt`` and in the
@@ -259,17 +261,19 @@ activity of the top's synthesized netlist, the partitions running their
 RTL (89.6% of the pins annotated). Each partition copy counts with the
 partition's total of 55.670 mW:
 
-============== ============= ============== ============= ============
-Group          Internal (mW) Switching (mW) Leakage (mW)  Total (mW)
-============== ============= ============== ============= ============
-Clock network  1.828         2.847          0.001         4.677
-Registers      8.863         0.309          0.016         9.188
-Combinational  0.941         10.080         0.014         11.034
-Macros         19.829        0.000          0.773         255.282
-Total                                                     280.181
-============== ============= ============== ============= ============
+============== ============= ============== ============= ============ ============
+Group          Internal (mW) Switching (mW) Leakage (mW)  Added (mW)   Total (mW)
+============== ============= ============== ============= ============ ============
+Clock network  1.828         2.847          0.001         0.000        4.677
+Registers      8.863         0.309          0.016         0.000        9.188
+Combinational  0.941         10.080         0.014         0.000        11.034
+Macros         19.829        0.000          0.773         234.680      255.282
+Total                                                                  280.181
+============== ============= ============== ============= ============ ============
 
-Sign-off read 263.251 mW for the same top. The 16.9 mW (6.4%) between
+Here the added column holds the four partition copies (222.680 mW) and
+the estimates of the top's six SRAMs (12.000 mW). Sign-off read
+263.251 mW for the same top. The 16.9 mW (6.4%) between
 them is about four times the partition's own difference, and was not
 split into its causes either. The top's own logic draws 57.5 mW, of which
 the six SRAMs take 32.9 mW and the repair buffers 9.1 mW
@@ -380,7 +384,7 @@ timing models among them (``08_reports/views.txt``). ``bash .ci/run`` on a
 clean clone of ``c2c71b1`` with an empty HOME passed 8 of 8 steps in
 1,900 s (``08_reports/ci.txt``).
 
-Release 1.1 is commit ``5e47d42``, tagged ``v1.1``. It holds the figures
+Release 1.1 is commit ``5e47d42``. It holds the figures
 of this run in ``runs/signoff.csv`` and shares every stage key with
 ``c2c71b1``. Release 1.0 stays run 06's design, not signed off.
 

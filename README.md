@@ -47,7 +47,7 @@ are estimates.
 
 ## Status
 
-Release 1.1 is commit `5e47d42`, tagged `v1.1`. It is run 08's design, and it is signed off:
+Release 1.1 is commit `5e47d42`. It is run 08's design, and it is signed off:
 
 - `make -j2 signoff` from a clean checkout (commit `c2c71b1`, whose stages `5e47d42` shares) gave **SIGNOFF
   PASS** at both levels (partition 28 checks, top 29 checks), and every project check passed (scan, four-state reset, SLVT, utilization, outline, latency and flat timing).
@@ -57,7 +57,7 @@ Release 1.1 is commit `5e47d42`, tagged `v1.1`. It is run 08's design, and it is
 - `make views` wrote every view from the final databases and read each one back, the subsystem's own LEF
   abstract and Liberty models among them.
 
-Release 1.0 (commit `99c2a83`, tag `v1.0`) is run 06's design and is not signed off. Run 07 was signed off but
+Release 1.0 (commit `99c2a83`) is run 06's design and is not signed off. Run 07 was signed off but
 did not rebuild: a clean rebuild of its flow placed the top at another thread count and failed on one port
 register 49.1 ps from the mean at SS. Every stage's thread count is now fixed in the Makefile and keyed, and
 the top's clock-tree stage balances its port registers to 15 ps of the mean, with a check at 30.7 ps after
