@@ -118,7 +118,11 @@ proc ungated_leaf_drivers {} {
 # BUFx8 left the macros 27 ps after the registers at the slow corner.
 set leaf_drivers [ungated_leaf_drivers]
 set macro_buffers 0
-foreach inst [lsort -unique [lmap entry $macro_pins {lindex $entry 0}]] {
+# Macros go in name order. Sorted as database handles, which hold memory
+# addresses, they came in another order in each build, and so did their
+# buffers' names and every choice of the tree that follows.
+foreach inst_name [lsort -unique [lmap entry $macro_pins {[lindex $entry 0] getName}]] {
+  set inst [$block findInst $inst_name]
   set iterms [lmap entry $macro_pins {expr {[lindex $entry 0] eq $inst ? [lindex $entry 1] : [continue]}}]
   lassign [[lindex $iterms 0] getAvgXY] found pin_x pin_y
   set nearest ""
@@ -207,7 +211,12 @@ proc measure {} {
   set element_sinks {}
   set element_clock {}
   set register_arrivals {}
-  foreach sink [lsort -unique [concat [all_registers -clock_pins] $macro_sta_pins]] {
+  set sink_pins {}
+  foreach pin [concat [all_registers -clock_pins] $macro_sta_pins] {
+    dict set sink_pins [get_full_name $pin] $pin
+  }
+  foreach sink_name [lsort [dict keys $sink_pins]] {
+    set sink [dict get $sink_pins $sink_name]
     set cell [get_cells -of_objects $sink]
     set is_macro [[[sta::sta_to_db_inst $cell] getMaster] isBlock]
     set chain {}
