@@ -18,8 +18,9 @@ override P_THREADS       := 10
 override T_THREADS       := 10
 override T_PLACE_THREADS := 4
 override T_PLACE_STAGES  := 3_1_global_place.odb 3_3_repair.odb 3_4_detail_place.odb
-# The revision-2 ECO routes a few nets and runs beside other builds.
-override E_THREADS       := 4
+# The revision-2 ECO runs once the top is built. Its detailed routing
+# still passes over the whole die and took 70 minutes at 4 threads.
+override E_THREADS       := 10
 # Threads of the scripts outside the stages (sign-off checks, views)
 THREADS        ?= 4
 BUILD          := build/flow

@@ -4,8 +4,9 @@
 
 # The patch is written by hand on the released netlist, and the sign-off
 # equivalence check proves it against the patched RTL synthesized again.
-# Net and instance names are the database's, with brackets escaped, and
-# nets named eco_* are new.
+# Net and instance names are the database's, with brackets escaped. Nets
+# named eco_*_net are new, and no new net takes its driver's name, which
+# Yosys rejects in the written netlist.
 #
 # Register reads pass u_control/register_read_data, one net a bit, into the
 # response mux of the crossing. Bits 5:0 of it get a gate each in front of
@@ -43,27 +44,27 @@ set read_mux {
 # Cells: instance, master, pins and nets
 set patch_cells [list \
   [list eco_id_n NAND3x1_ASAP7_75t_R \
-     [list A [dict get $address_n 6] B [dict get $address_n 1] C [dict get $address_n 0] Y eco_id_n]] \
-  [list eco_id INVx1_ASAP7_75t_R [list A eco_id_n Y eco_id]] \
-  [list eco_address_1 INVx1_ASAP7_75t_R [list A [dict get $address_n 1] Y eco_address_1]] \
+     [list A [dict get $address_n 6] B [dict get $address_n 1] C [dict get $address_n 0] Y eco_id_n_net]] \
+  [list eco_id INVx1_ASAP7_75t_R [list A eco_id_n_net Y eco_id_net]] \
+  [list eco_address_1 INVx1_ASAP7_75t_R [list A [dict get $address_n 1] Y eco_address_1_net]] \
   [list eco_status_n NAND3x1_ASAP7_75t_R \
-     [list A [dict get $address_n 6] B eco_address_1 C [dict get $address_n 0] Y eco_status_n]] \
+     [list A [dict get $address_n 6] B eco_address_1_net C [dict get $address_n 0] Y eco_status_n_net]] \
   [list eco_read_data_0 AND2x2_ASAP7_75t_R \
-     [list A {u_control/register_read_data\[0\]} B eco_id_n Y eco_read_data_0]] \
+     [list A {u_control/register_read_data\[0\]} B eco_id_n_net Y eco_read_data_0_net]] \
   [list eco_read_data_1 OR2x2_ASAP7_75t_R \
-     [list A {u_control/register_read_data\[1\]} B eco_id Y eco_read_data_1]] \
+     [list A {u_control/register_read_data\[1\]} B eco_id_net Y eco_read_data_1_net]] \
 ]
 foreach lane {0 1 2 3} {
   set bit [expr {$lane + 2}]
   lappend patch_cells \
     [list eco_overflow_lane_$lane NOR2x1_ASAP7_75t_R \
-       [list A [dict get $overflow_n $lane] B eco_status_n Y eco_overflow_lane_$lane]] \
+       [list A [dict get $overflow_n $lane] B eco_status_n_net Y eco_overflow_lane_${lane}_net]] \
     [list eco_read_data_$bit OR2x2_ASAP7_75t_R \
-       [list A [format {u_control/register_read_data\[%d\]} $bit] B eco_overflow_lane_$lane Y eco_read_data_$bit]]
+       [list A [format {u_control/register_read_data\[%d\]} $bit] B eco_overflow_lane_${lane}_net Y eco_read_data_${bit}_net]]
 }
 
 # Loads moved to the new nets: instance, pin, net
 set patch_loads {}
 foreach bit {0 1 2 3 4 5} {
-  lappend patch_loads [list [dict get $read_mux $bit] A1 eco_read_data_$bit]
+  lappend patch_loads [list [dict get $read_mux $bit] A1 eco_read_data_${bit}_net]
 }

@@ -8,7 +8,8 @@ set dbu [$block getDbUnitsPerMicron]
 source $::env(PATCH)
 
 # The patch's cells are highlighted over the placed cells, in a window
-# around them that is wide enough to show the cells they connect.
+# around them that is wide enough to show the cells they connect. Wires
+# would hide them.
 set names {}
 foreach cell $patch_cells {
   lappend names [lindex $cell 0]
@@ -37,6 +38,8 @@ puts "Patch window: $area um"
 save_image -area $area -width 1200 \
   -display_option {{Nets/Power} false} \
   -display_option {{Nets/Ground} false} \
+  -display_option {{Nets/Signal} false} \
+  -display_option {{Nets/Clock} false} \
   -display_option {{Instances/Physical/Fill cell} false} \
   $::env(OUT).png
 file rename -force $::env(OUT).png $::env(OUT)
