@@ -265,6 +265,33 @@ Writes to ``CTRL`` and the UE registers end with ERROR while a symbol runs.
 UEs below six PRBs use table sequences (interface specification, section
 6.2).
 
+7.1 Revision 2
+--------------
+
+Revision 2 lets firmware restart one lane's front end alone after an
+overflow. The SoC sees a change in the register map only, listed below,
+and firmware tells the revisions apart by ``ID``.
+
+======== ===== ============ ======================================
+Register Bits  Revision 1   Revision 2
+======== ===== ============ ======================================
+ID       31:0  0x43480001   0x43480002
+STATUS   5:2   0            OVERFLOW_LANE, bit ``2+k`` for lane ``k``
+======== ===== ============ ======================================
+
+After ``STATUS.OVERFLOW`` is seen, the set ``OVERFLOW_LANE`` bits name the
+lanes whose front end must be restarted. The bits are cleared only by
+``rst_n``. An AHB reset leaves them, so firmware can read them after
+restarting the bus. A read can return a lane bit at 1 while ``OVERFLOW``
+is still 0 for two ``clk`` cycles (interface specification, section 7.6).
+
+Everything else that the SoC integrates is the same in both revisions:
+the outline, every pin and its place, the LEF abstract, the port budgets,
+the clocks and their arrival at the pins, the scan chains and the
+partition with its views. Revision 2 is an ECO on release 1.1's layout,
+which added cells in the top's strip and changed the base layers where they
+stand, so its GDS, netlist, SPEF and timing models are new files.
+
 8 Views
 =======
 
@@ -373,7 +400,12 @@ at ``hclk``.
 
 Release 1.1 is run 08's design, and both levels gave SIGNOFF PASS in one
 ``make signoff`` from a clean checkout. Every figure in these notes comes
-from that run unless a section names another. Release 1.0 remains run 06's
+from that run unless a section names another. A later rebuild from an
+empty folder gave the partition exactly, but not the top's clock tree, and
+the top is being built again with a fixed clock-tree stage. Until it is
+signed off, its figures here may still move within the record's 2%.
+Revision 2 (section 7.1) is not yet signed off, and no file of it is
+delivered. Release 1.0 remains run 06's
 design and is not signed off.
 
 The timing, power and IR figures that involve the SRAM macros rest on

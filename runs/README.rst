@@ -38,6 +38,9 @@ Run   Commit     Level            Stage reached   WNS (ps)  TNS (ps) Hold   Over
 08a   56b8b45    chest            sign-off        +14.1     0        +10.0  --        --    --
 08    c2c71b1    chest_partition  sign-off        +12.2     0        +6.0   0         0     8,203
 08    c2c71b1    chest            sign-off        +14.8     0        +9.2   0         0     5,795
+09    d7cb441    chest_partition  sign-off        +12.2     0        +6.0   0         0     8,203
+09    818ab09    chest            clock tree      +5.6      0        +8.4   --        --    --
+09    68c9500    chest_eco        final (trial)   +10.4     0        +9.9   0         0     --
 ===== ========== ================ =============== ========= ======== ====== ========= ===== ==========
 
 Run 03 repeats run 02 with the signal layers set in the floorplan (M2 to
@@ -62,6 +65,11 @@ release run of release 1.1: one ``make -j2 signoff`` from a clean
 checkout of ``c2c71b1``, whose flow is that of ``3f58ed1``, reusing the
 stages of an earlier build from an empty folder with the same keys. Both
 levels gave SIGNOFF PASS, the partition with run 07's figures exactly.
+Rows 09 are the rebuild of release 1.1 from an empty folder. The
+partition gave SIGNOFF PASS with run 08's figures exactly. The top's clock
+tree came out another way, whose cause was fixed in ``818ab09``, and the
+row gives the fixed stage's own timing. The chest_eco row is the trial of
+the revision-2 patch on run 08's top, with the final stage's own timing.
 
 Records:
 
@@ -93,3 +101,5 @@ Records:
   power of both levels, sign-off PASS of both levels, flat timing
   (``08_flat_timing/``) and release 1.1. Report excerpts are in
   ``08_reports/``.
+* ``09_rebuild_and_revision2.rst``: rebuild of release 1.1 from empty,
+  the clock-tree order fix and the first trial of the revision-2 ECO.

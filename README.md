@@ -47,7 +47,22 @@ are estimates.
 
 ## Status
 
-Release 1.1 is commit `5e47d42`. It is run 08's design, and it is signed off:
+**Release 1.1 is open again.** A rebuild from an empty folder (run 09, `runs/09_rebuild_and_revision2.rst`)
+gave the partition byte for byte and SIGNOFF PASS with run 08's figures, but the top's clock-tree stage came
+out another way. It took the macros in the order of their database handles, which hold memory addresses.
+Since `818ab09` it takes them in name order, and two builds of the stage now give the same database. The top
+must be built again from its clock tree and signed off, and until then the top figures above are run 08's
+and no run has rebuilt them from committed files.
+
+**Revision 2 (release 1.2) is in progress and not signed off.** It adds `OVERFLOW_LANE` to `STATUS` bits 5:2
+and reads `0x43480002` in `ID` (interface specification, section 7.6), as patches in `eco/` that make applies
+to a copy, so `rtl/` and `model/` stay at 1.1. A gate patch of 14 cells was placed and routed on run 08's top
+with every other cell kept (`flow/eco_patch.tcl`, `make views-eco`): 0 routing violations, setup +10.4 ps and
+hold +9.9 ps in the flow's own timing. Sign-off of `chest_eco` could not read that netlist, since a new cell
+and net shared a name, which `5847fc8` fixes. The ECO is to be built again on the rebuilt top, then signed
+off with `signoff/chest_eco.toml`.
+
+Release 1.1's sign-off, as recorded at commit `5e47d42` for run 08's design:
 
 - `make -j2 signoff` from a clean checkout (commit `c2c71b1`, whose stages `5e47d42` shares) gave **SIGNOFF
   PASS** at both levels (partition 28 checks, top 29 checks), and every project check passed (scan, four-state reset, SLVT, utilization, outline, latency and flat timing).
@@ -78,7 +93,8 @@ Known weaknesses of release 1.1:
 - The workload power split comes from the synthesized netlists' activity with the testbench's own flip-flop
   models, and reads 3.7% (partition) and 6.4% (top) above sign-off's figure.
 - The clock-tree stage read the rebuild's failing register 48.6 ps early in one build and 20.8 ps in another,
-  on the same placement. The cause was not found.
+  on the same placement. The handle order that run 09 found is the likely cause. It is not proved for those
+  two builds, whose first log was not kept.
 
 ## Layout of the repository
 
@@ -91,7 +107,8 @@ Known weaknesses of release 1.1:
 | `constraints/` | SDC for each level and mode; the partition's budget version 1 in the `_v1` files, version 2 in the others |
 | `flow/` | synthesis settings and the Tcl stages from floorplan to ECO, extraction and views |
 | `scripts/` | the project's own checks (scan, four-state reset, targets, latencies, clock report, flat timing, view read-back) and the budget derivation |
-| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `signoff/` | sign-off configuration, locked limits and the pending list; `chest_common.toml` holds the top's settings that `chest.toml` and `chest_eco.toml` share |
+| `eco/` | revision 2 as patches of the RTL, model and testbench, and the hand-written gate patch |
 | `doc/` | specification, interface, budgets, design review, integration notes |
 | `runs/` | table of runs, records of runs that decided something, pictures, `signoff.csv` |
 
@@ -105,16 +122,19 @@ what is missing.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: lock, design, bench, mutants and coverage at both levels, the partition flow through global placement with its early sign-off and floorplan check, the top's synthesis with its early sign-off, and the project's checks on their own good and bad inputs |
+| `bash .ci/run` | the test command: lock, design, bench, mutants and coverage at both levels and for revision 2 on the copy that `make eco-src` patches, the partition flow through global placement with its early sign-off and floorplan check, the top's synthesis with its early sign-off, and the project's checks on their own good and bad inputs |
 | `make views-partition` | partition from synthesis to GDS, LEF, Liberty of each corner, netlist, SPEF and SDC |
 | `make views-top` | top level to GDS, netlist, SPEF and SDC, on the routed partition's views, and the subsystem's own LEF abstract and Liberty timing model at each corner |
 | `make views` | both levels, the hand-off set gathered in `build/views` and each view read back by `scripts/check_views.sh` |
-| `make -j2 signoff` | both levels, `signoff run` at each level with `--record`, and the project's own checks; `signoff-partition` and `signoff-top` run one level's steps |
+| `make eco-src` | applies the patches of `eco/` to a copy of `rtl/`, `model/` and `tb/` in `build/eco/src` |
+| `make views-eco` | revision 2: the patched RTL synthesized again, the gate patch placed and routed on the released top, its GDS, netlist, SPEF, SDC, LEF and Liberty models |
+| `make -j2 signoff` | both levels and revision 2, `signoff run` for `chest_partition`, `chest` and `chest_eco` with `--record`, and the project's own checks on both revisions; `signoff-partition`, `signoff-top` and `signoff-eco` run one part's steps |
 
 Stages rerun only when the content of their inputs changes. Each stage's thread count is fixed in the
-Makefile and is part of its key: 10 for the partition and for the top from its clock tree on, and 4 for the
-top's three placement stages, which gave another database at 10. Sign-off runs at 5 jobs. A count given on
-the command line changes nothing, so `make -j2 signoff` from a clean checkout builds the same databases.
+Makefile and is part of its key: 10 for the partition, for the top from its clock tree on and for the
+revision-2 ECO, and 4 for the top's three placement stages, which gave another database at 10. Sign-off runs at 5 jobs. A count given on
+the command line changes nothing. Run 09 showed the partition and the top to its clock tree equal byte for
+byte from an empty folder; the top's clock-tree stage repeats since `818ab09`.
 
 ## Views
 
