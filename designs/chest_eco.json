@@ -84,7 +84,8 @@
       "tables": "+test=tables",
       "pool": "+test=pool",
       "multi": "+test=multi",
-      "full_scale": "+test=full_scale"
+      "full_scale": "+test=full_scale",
+      "ignore_ready": "+test=ignore_ready"
     }
   },
   "spec": "doc/interface.rst",

@@ -534,14 +534,18 @@ scan_out       4     out scan chain outputs
 An input frame is 256 consecutive words with ``bc_in_valid`` at 1, the
 first marked by ``bc_in_start``. Word ``i`` belongs to stream ``i >> 6``
 and to tap or subcarrier ``bitrev6(i mod 64)``. A pass-A input frame takes
-the oldest full RE buffer, and the buffer is free again after the frame. A
-pass-B input frame reads the tap buffer. An output frame is 256 words in
-natural order, stream by stream. Word ``j`` of the output frame of a pass
-must arrive exactly ``BC_OUT_DELAY`` cycles after word ``j`` of its input
-frame. The pass-A output frame ends ``PROF_DELAY`` cycles before the last
-``prof_`` word. The estimates of a pass-B frame leave on ``est_`` starting
-``EST_DELAY`` cycles after the first output frame word. A new input frame
-may start in the cycle after the previous one ends.
+the oldest full RE buffer, and the buffer is free again after the frame.
+``stat_ready`` is 1 while a full RE buffer has not yet been taken by a
+pass-A input frame. It rises three cycles after the 256th word of a buffer
+is on ``re_valid``, and falls four cycles after ``bc_in_start`` of the
+pass-A input frame that takes the last such buffer. A pass-B input frame
+reads the tap buffer. An output frame is 256 words in natural order, stream
+by stream. Word ``j`` of the output frame of a pass must arrive exactly
+``BC_OUT_DELAY`` cycles after word ``j`` of its input frame. The pass-A
+output frame ends ``PROF_DELAY`` cycles before the last ``prof_`` word. The
+estimates of a pass-B frame leave on ``est_`` starting ``EST_DELAY`` cycles
+after the first output frame word. A new input frame may start in the cycle
+after the previous one ends.
 
 The values ``BC_OUT_DELAY``, ``PROF_DELAY`` and ``EST_DELAY`` are set in
 ``chest_pkg`` by the partition's pipeline.
