@@ -410,5 +410,6 @@ design and is not signed off.
 
 The timing, power and IR figures that involve the SRAM macros rest on
 their typical-only views and estimated power, so they are estimates. The
-partition's ``stat_ready`` output has no check of its own in the
-testbench, which one surviving mutant shows.
+partition's ``stat_ready`` output has no check that sign-off runs, which
+one surviving mutant shows, and ``STATUS.OVERFLOW`` with its lane bits
+cannot be set from the pins, so only a probe outside sign-off sets them.

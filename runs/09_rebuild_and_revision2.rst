@@ -156,7 +156,50 @@ So chest_eco has no verdict yet, and its frozen figures were not measured.
 3 Tests
 =======
 
-See section 5 for the state of the testbench work at the end of the run.
+The revision-2 bench (``eco/bench_revision2.patch``) checks ``ID`` at
+``0x43480002`` and ``STATUS`` bits 5:1 after every case, and adds the run
+``ignore_ready``. It drives each lane alone with a front end that ignores
+``re_ready``, and reads ``STATUS`` during and after the traffic, after an
+``hresetn`` pulse and after a core reset in mid-traffic.
+
+That traffic cannot set ``OVERFLOW_LANE``. A word is transferred only
+where ``re_valid`` and ``re_ready`` are both 1 at the pins (interface
+specification, section 4.1), and after ``re_ready`` falls at most seven
+more words reach the partition. Each lane took 509 of its 512 places,
+and ``STATUS`` read 0 throughout, as the run checks. Neither
+``STATUS.OVERFLOW`` nor the new bits can be set from the pins, so the
+bench's claim about them is only that they stay 0. The specification's
+"which a correct front end never causes" overstates this, since no front
+end can.
+
+``tb/probes/overflow_probe.patch`` forces words into each partition's
+``re_valid`` port instead and moves the lost word cycle by cycle against
+the ``STATUS`` reads. On the patched copy it found, on every lane, exactly
+two cycles with ``OVERFLOW_LANE[k]`` at 1 and ``OVERFLOW`` at 0, the other
+lanes' bits at 0, the bits kept by ``hresetn`` and cleared by ``rst_n``. It
+failed on a copy whose lane bits were swapped. Sign-off's design check
+fails a bench that reaches inside ``dut``, so the probe is applied by no
+sign-off run.
+
+The same holds for partition mutant 102. A monitor of each partition's
+``stat_ready`` against the rule now in section 9.2 of the specification
+(``tb/probes/stat_ready_probe.patch``) failed every run with the mutant
+planted by hand and passed on the RTL. With it in the bench, the
+partition's mutants caught 29 of 30 and 20 of 20, 102 among them. It
+reaches inside ``dut`` as well, so the committed bench leaves 102 a
+survivor. At the pins ``stat_ready`` is read only while no subband is in
+flight, and mutant 102 shows only during a pass-A read.
+
+========== ====== =============== ============= ============ ==============
+Design     Runs   Lines, branches Mutants, all  Control      Survivors
+========== ====== =============== ============= ============ ==============
+chest_eco  11     99.3%, 99.1%    29 of 30      17 of 20     19, 103, 104,
+                                                             108
+========== ====== =============== ============= ============ ==============
+
+The four survivors are release 1.1's, and none is in revision-2 logic.
+With the ``ID`` of revision 1 left in the RTL, five runs failed. With the
+lane bits swapped, every run passed, because no run sets them.
 
 4 Clock-Tree Stage Repeated
 ===========================
@@ -186,6 +229,9 @@ the top, its sign-off and the ECO on it remain to be built.
 
 5 Not Run
 =========
+
+* A check of ``OVERFLOW_LANE`` and of partition ``stat_ready`` that
+  sign-off runs. Both probes work and are kept apart (section 3).
 
 * The top's rebuild from its clock tree, and the top's sign-off on it.
 * chest_eco's sign-off on a readable netlist, its release run and its
