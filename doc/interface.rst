@@ -346,8 +346,10 @@ Address   Name        Access Fields
 ========= =========== ====== ==============================================
 
 All registers reset to 0. Memories are not reset. ``STATUS.OVERFLOW`` is
-set when a partition receives a word with no free place, which a correct
-front end never causes, and is cleared only by reset. ``STATUS.SUBBANDS``
+set when a partition receives a word with no free place, and is cleared
+only by the core reset. The lanes pass no word that lacks a free place
+(section 4.1), so the bit guards against a fault inside the subsystem
+and no traffic at the pins sets it. ``STATUS.SUBBANDS``
 counts the subbands of the current or last symbol. ``STATUS.SYMBOLS`` counts
 finished symbols and wraps.
 

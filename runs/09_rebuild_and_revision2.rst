@@ -168,9 +168,9 @@ specification, section 4.1), and after ``re_ready`` falls at most seven
 more words reach the partition. Each lane took 509 of its 512 places,
 and ``STATUS`` read 0 throughout, as the run checks. Neither
 ``STATUS.OVERFLOW`` nor the new bits can be set from the pins, so the
-bench's claim about them is only that they stay 0. The specification's
-"which a correct front end never causes" overstates this, since no front
-end can.
+bench's claim about them is only that they stay 0. The specification
+said that a correct front end never causes an overflow, which overstated
+it, since no front end can. Section 7.2 now says so.
 
 ``tb/probes/overflow_probe.patch`` forces words into each partition's
 ``re_valid`` port instead and moves the lost word cycle by cycle against
