@@ -68,7 +68,7 @@ ORFS           = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) --no-print-dire
 
 .PHONY: all synth-partition place-partition abstract-partition ci-partition \
         route-partition views-partition synth-top place-top route-top views-top \
-        views signoff signoff-partition signoff-top signoff-eco clean-flow eco-src \
+        views signoff signoff-partition signoff-top signoff-eco clean-flow eco-src probes \
         synth-eco route-eco views-eco FORCE
 all: views-partition views-top
 
@@ -335,6 +335,23 @@ eco-src: FORCE
 	@rm -rf $(ECO_SRC).tmp
 	@echo "== eco-src: $(words $(ECO_PATCHES)) patches applied"
 
+# Two benches probe inside dut, which the main bench must not: one checks
+# each partition's stat_ready, and one forces words into the partitions,
+# since no traffic at the pins sets the overflow bits. Sign-off runs them
+# as extra benches.
+PROBES         := build/probes
+
+probes: eco-src FORCE
+	@mkdir -p $(PROBES)/eco
+	@cp tb/chest_tb.sv $(PROBES)/chest_tb.sv.tmp
+	@patch -s --fuzz=0 --no-backup-if-mismatch $(PROBES)/chest_tb.sv.tmp < tb/probes/stat_ready_probe.patch
+	@cp $(ECO_SRC)/tb/chest_tb.sv $(PROBES)/eco/chest_tb.sv.tmp
+	@patch -s --fuzz=0 --no-backup-if-mismatch $(PROBES)/eco/chest_tb.sv.tmp < tb/probes/overflow_probe.patch
+	@cmp -s $(PROBES)/chest_tb.sv.tmp $(PROBES)/chest_tb.sv || mv $(PROBES)/chest_tb.sv.tmp $(PROBES)/chest_tb.sv
+	@cmp -s $(PROBES)/eco/chest_tb.sv.tmp $(PROBES)/eco/chest_tb.sv || mv $(PROBES)/eco/chest_tb.sv.tmp $(PROBES)/eco/chest_tb.sv
+	@rm -f $(PROBES)/chest_tb.sv.tmp $(PROBES)/eco/chest_tb.sv.tmp
+	@echo "== probes: benches written to $(PROBES)"
+
 # ----------------------------------------------------------------------------
 # Revision 2 ECO on the released top
 # ----------------------------------------------------------------------------
@@ -466,7 +483,7 @@ define signoff_steps
 	echo "$$failed" > $(REPORTS)/$(2).failed
 endef
 
-signoff-partition: views-partition
+signoff-partition: views-partition probes
 	$(call signoff_steps, \
 	run signoff_partition signoff run signoff/chest_partition.toml -j $(SIGNOFF_JOBS) --record; \
 	run scan_partition scripts/check_scan.sh chest_partition $(PF)/chest_partition.odb; \
@@ -487,7 +504,7 @@ signoff-top: views-top signoff-partition
 
 # Revision 2 is judged with its own configuration and the same scripts,
 # on the patched source and the ECO database.
-signoff-eco: views-eco signoff-partition
+signoff-eco: views-eco signoff-partition probes
 	$(call signoff_steps, \
 	run signoff_eco signoff run signoff/chest_eco.toml -j $(SIGNOFF_JOBS) --record; \
 	run scan_eco env SCAN_WORK=build/scan/check_chest_eco scripts/check_scan.sh chest $(EF)/chest.odb $(PF)/chest_partition.odb; \

@@ -251,3 +251,13 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in and stitched into chains on the placed database"
+
+# ---- probe bench
+# stat_ready is read by the top only while no subband is in flight, so no
+# run at the pins sees it during a pass-A read. make probes adds a monitor
+# of each partition's stat_ready (chest Interface Specification, section
+# 9.2) to a copy of the bench.
+[[extra_bench]]
+top      = "chest_tb"
+files    = ["rtl/chest_sync.sv", "rtl/chest_reset_sync.sv", "rtl/chest_sram_256x64.sv", "rtl/chest_sram_64x28.sv", "rtl/chest_multiplier.sv", "rtl/chest_event_delay.sv", "rtl/chest_reset_tree.sv", "rtl/chest_lane.sv", "rtl/chest_ahb_slave.sv", "rtl/chest_ahb_crossing.sv", "rtl/chest_config.sv", "rtl/chest_sequence_pool.sv", "rtl/chest_shape_memory.sv", "rtl/chest_profile_memory.sv", "rtl/chest_control.sv", "rtl/chest_sequencer.sv", "rtl/chest_reference.sv", "rtl/chest_weights.sv", "rtl/chest_phasor.sv", "rtl/chest_broadcast.sv", "rtl/chest_refit.sv", "rtl/chest_timing_report.sv", "rtl/chest.sv", "build/probes/chest_tb.sv"]
+plusargs = ["+test=ahb_reset"]
