@@ -410,6 +410,7 @@ design and is not signed off.
 
 The timing, power and IR figures that involve the SRAM macros rest on
 their typical-only views and estimated power, so they are estimates. The
-partition's ``stat_ready`` output has no check that sign-off runs, which
-one surviving mutant shows, and ``STATUS.OVERFLOW`` with its lane bits
-cannot be set from the pins, so only a probe outside sign-off sets them.
+partition's ``stat_ready`` output and ``STATUS.OVERFLOW`` with its lane
+bits are checked only by probe benches inside the subsystem, since no
+traffic at the pins shows them, and such benches do not count at a
+release.

@@ -178,16 +178,19 @@ the ``STATUS`` reads. On the patched copy it found, on every lane, exactly
 two cycles with ``OVERFLOW_LANE[k]`` at 1 and ``OVERFLOW`` at 0, the other
 lanes' bits at 0, the bits kept by ``hresetn`` and cleared by ``rst_n``. It
 failed on a copy whose lane bits were swapped. Sign-off's design check
-fails a bench that reaches inside ``dut``, so the probe is applied by no
-sign-off run.
+fails a main bench that reaches inside ``dut``, so ``make probes`` applies
+the probe to a copy, and ``chest_eco.toml`` lists the copy as an extra
+bench. An extra bench counts for coverage and mutants, but not at a
+release.
 
 The same holds for partition mutant 102. A monitor of each partition's
 ``stat_ready`` against the rule now in section 9.2 of the specification
 (``tb/probes/stat_ready_probe.patch``) failed every run with the mutant
 planted by hand and passed on the RTL. With it in the bench, the
 partition's mutants caught 29 of 30 and 20 of 20, 102 among them. It
-reaches inside ``dut`` as well, so the committed bench leaves 102 a
-survivor. At the pins ``stat_ready`` is read only while no subband is in
+reaches inside ``dut`` as well, so it runs the same way, as an extra bench
+of ``chest_partition.toml``, and mutant 102 stays a survivor at a
+release. At the pins ``stat_ready`` is read only while no subband is in
 flight, and mutant 102 shows only during a pass-A read.
 
 ========== ====== =============== ============= ============ ==============
@@ -227,11 +230,17 @@ The rebuild went on from this tree through global routing. Its detailed
 routing was stopped by the end of the session, so every later stage of
 the top, its sign-off and the ECO on it remain to be built.
 
-5 Not Run
+5 CI
+====
+
+``bash .ci/run`` was started on a clean clone of ``c724724`` with an
+empty HOME. Its outcome is in the run table's notes.
+
+6 Not Run
 =========
 
-* A check of ``OVERFLOW_LANE`` and of partition ``stat_ready`` that
-  sign-off runs. Both probes work and are kept apart (section 3).
+* The mutants and coverage of either level with the extra benches in
+  place, beyond what the CI run of section 5 gives.
 
 * The top's rebuild from its clock tree, and the top's sign-off on it.
 * chest_eco's sign-off on a readable netlist, its release run and its
