@@ -241,7 +241,6 @@ empty HOME. Its outcome is in the run table's notes.
 
 * The mutants and coverage of either level with the extra benches in
   place, beyond what the CI run of section 5 gives.
-
 * The top's rebuild from its clock tree, and the top's sign-off on it.
 * chest_eco's sign-off on a readable netlist, its release run and its
   views. The 1.2 release is not made.
