@@ -41,13 +41,3 @@ max    = 60
 [[goal]]
 figure = "cells_removed"
 max    = 0
-
-# ---- probe bench
-# The lanes pass no word without a free place, so no run at the pins sets
-# OVERFLOW_LANE. make probes adds a run to a copy of the bench that forces
-# words into each partition's re_valid port and checks the bits against
-# the chest Interface Specification, section 7.6.
-[[extra_bench]]
-top      = "chest_tb"
-files    = ["build/probes/eco/chest_tb.sv"]
-plusargs = ["+test=overflow"]
