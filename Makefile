@@ -337,8 +337,10 @@ eco-src: FORCE
 
 # Two benches probe inside dut, which the main bench must not: one checks
 # each partition's stat_ready, and one forces words into the partitions,
-# since no traffic at the pins sets the overflow bits. Sign-off runs them
-# as extra benches.
+# since no traffic at the pins sets the overflow bits. The partition's
+# sign-off runs the first as an extra bench. The second is run by hand,
+# since the top's mutants check builds its bench without the partitions'
+# insides.
 PROBES         := build/probes
 
 probes: eco-src FORCE

@@ -411,6 +411,6 @@ design and is not signed off.
 The timing, power and IR figures that involve the SRAM macros rest on
 their typical-only views and estimated power, so they are estimates. The
 partition's ``stat_ready`` output and ``STATUS.OVERFLOW`` with its lane
-bits are checked only by probe benches inside the subsystem, since no
-traffic at the pins shows them, and such benches do not count at a
-release.
+bits are checked only by probes inside the subsystem, since no traffic
+at the pins shows them. The partition's probe runs as an extra bench,
+which does not count at a release, and the lane bits' probe runs by hand.

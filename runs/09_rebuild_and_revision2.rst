@@ -179,9 +179,10 @@ two cycles with ``OVERFLOW_LANE[k]`` at 1 and ``OVERFLOW`` at 0, the other
 lanes' bits at 0, the bits kept by ``hresetn`` and cleared by ``rst_n``. It
 failed on a copy whose lane bits were swapped. Sign-off's design check
 fails a main bench that reaches inside ``dut``, so ``make probes`` applies
-the probe to a copy, and ``chest_eco.toml`` lists the copy as an extra
-bench. An extra bench counts for coverage and mutants, but not at a
-release.
+the probe to a copy. As an extra bench of ``chest_eco.toml`` it broke the
+mutants check, which builds the top's bench without the partitions'
+insides (``Can't find definition of 'u_partition3'``), so it was taken out
+again and is run by hand only.
 
 The same holds for partition mutant 102. A monitor of each partition's
 ``stat_ready`` against the rule now in section 9.2 of the specification
@@ -233,8 +234,14 @@ the top, its sign-off and the ECO on it remain to be built.
 5 CI
 ====
 
-``bash .ci/run`` was started on a clean clone of ``c724724`` with an
-empty HOME. Its outcome is in the run table's notes.
+``bash .ci/run`` ran on a clean clone of ``c724724`` with an empty HOME.
+Seven of its nine steps passed, the partition's function checks among
+them with the ``stat_ready`` probe as an extra bench (mutants 2 of 2
+items, 560 s). The top's passed in 867 s. ``eco function`` failed on the
+mutants check, as section 3 describes, and ``partition flow`` and
+``partition early`` had not ended when the run was read. After
+``6cdf300`` took the overflow probe out, chest_eco's function checks were
+run again alone on the same clone; the whole CI was not run again.
 
 6 Not Run
 =========

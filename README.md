@@ -93,8 +93,8 @@ Known weaknesses of release 1.1:
   main bench must not, so sign-off runs it as an extra bench, which does not count at a release.
 - No traffic at the pins can set `STATUS.OVERFLOW` or revision 2's `OVERFLOW_LANE`, since every word that
   the top passes has a free place. Revision 2's bench checks only that they stay 0. A probe that forces words
-  into the partitions (`tb/probes/overflow_probe.patch`) checks the rest as an extra bench, which does not
-  count at a release. The others are argued in `runs/08_release.rst` to change no port, from logs and reasoning, not by proof.
+  into the partitions (`tb/probes/overflow_probe.patch`) checks the rest, run by hand only, since sign-off's
+  mutants check cannot build it at the top. The others are argued in `runs/08_release.rst` to change no port, from logs and reasoning, not by proof.
 - The workload power split comes from the synthesized netlists' activity with the testbench's own flip-flop
   models, and reads 3.7% (partition) and 6.4% (top) above sign-off's figure.
 - The clock-tree stage read the rebuild's failing register 48.6 ps early in one build and 20.8 ps in another,
