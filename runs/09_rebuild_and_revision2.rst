@@ -228,20 +228,21 @@ Hold, FF                       +8.4 ps        +8.4 ps
 ============================== ============== ==============
 
 The rebuild went on from this tree through global routing. Its detailed
-routing was stopped by the end of the session, so every later stage of
+routing was stopped before it ended, so every later stage of
 the top, its sign-off and the ECO on it remain to be built.
 
 5 CI
 ====
 
 ``bash .ci/run`` ran on a clean clone of ``c724724`` with an empty HOME.
-Seven of its nine steps passed, the partition's function checks among
+Ten of its eleven steps passed, the partition's function checks among
 them with the ``stat_ready`` probe as an extra bench (mutants 2 of 2
-items, 560 s). The top's passed in 867 s. ``eco function`` failed on the
-mutants check, as section 3 describes, and ``partition flow`` and
-``partition early`` had not ended when the run was read. After
-``6cdf300`` took the overflow probe out, chest_eco's function checks were
-run again alone on the same clone; the whole CI was not run again.
+items, 560 s), the top's in 867 s and the partition's flow in 1,965 s.
+``eco function`` failed on the mutants check, as section 3 describes.
+After ``6cdf300`` took the overflow probe out, chest_eco's function checks
+were run again alone on the same clone. Lock, design, bench and coverage
+passed there, and its mutants check had not ended when this record was
+written. The whole CI was not run again.
 
 6 Not Run
 =========
