@@ -74,7 +74,8 @@ test or run that covers it. Bench runs are named as in ``design.json``.
      - The partition side sized from the synthesized area gave 62 to 69%
        routed utilization.
      - serious
-     - Side from 1.3 times the synthesized area plus macros at 54%.
+     - Side from the synthesized area grown by the measured factor 1.064,
+       plus macros, at 54% (specification, section 7.1).
      - utilization check on the routed partition
    * - R8
      - The IR-drop split left the top short.

@@ -97,10 +97,15 @@ core period with no hold check. In functional mode ``scan_en`` and
 4 Resets
 ========
 
-``rst_n`` may be asserted and released at any time. Two flip-flops in
-``clk`` and two in ``hclk`` synchronize both of its edges, so the core
-leaves reset two ``clk`` edges after the pin rises, and the four partitions
-leave reset in the same cycle. ``hresetn`` must be released synchronously
+``rst_n`` may be asserted and released at any time, and must stay low for
+at least three ``hclk`` periods (6.1 ns) while both clocks run. A shorter
+pulse can reach the ``clk`` and ``hclk`` copies of the reset at different
+times, and an AHB write in flight can then be performed although it ended
+with ERROR, or end with OKAY although the core reset while it waited. Two
+flip-flops in ``clk`` and two in ``hclk`` synchronize both edges of
+``rst_n``. The core reset register after them releases at the third
+``clk`` edge after the pin rises, and the four partitions leave reset in
+the same cycle. ``hresetn`` must be released synchronously
 to ``hclk``, as the bus fabric does for AHB-Lite. The AHB slave uses it
 directly, and one ``hclk`` register and two ``clk`` flip-flops carry it to
 the core side of the crossing. Either reset can be asserted alone, with the

@@ -47,9 +47,11 @@ Both resets are active low.
 ======== ======= ================================================================
 Reset    Clock   Behaviour
 ======== ======= ================================================================
-rst_n    clk     Asserted and released asynchronously at the pin. Two plain
-                 flip-flops in ``clk`` and two in ``hclk`` synchronize both
-                 edges; logic and port gates use only their outputs.
+rst_n    clk     Asserted and released asynchronously at the pin, and held low
+                 for at least three ``hclk`` periods (6.1 ns) while both
+                 clocks run. Two plain flip-flops in ``clk`` and two in
+                 ``hclk`` synchronize both edges; logic and port gates use
+                 only their outputs.
 hresetn  hclk    Released synchronously to ``hclk`` by the bus fabric. The AHB
                  slave uses it directly as a synchronous reset. One ``hclk``
                  register and then two plain flip-flops in ``clk`` carry it to
@@ -128,8 +130,9 @@ partition lowers ``re_ready`` as soon as the free words of its two RE
 buffers fall to ``RE_ROUND_TRIP`` = 10, which covers the longest round
 trip from the partition's decision to the last word that can still arrive.
 Every accepted word is therefore stored. ``re_ready`` is 0 while the core is
-in reset and rises no earlier than the first cycle after the core leaves
-reset.
+in reset. After ``rst_n`` rises, ``re_ready`` rises on all four lanes in the
+same cycle, at the eleventh rising ``clk`` edge, or at the twelfth when the
+synchronizer takes one more cycle.
 
 4.2 Estimate Egress
 -------------------
@@ -182,9 +185,11 @@ processed in the order UE 0 to UE 3, and the subbands of each UE in
 increasing order. A subband starts when all four partitions hold it in full,
 and no sooner than ``SUBBAND_CYCLES`` = 640 cycles after the start of the
 previous one. When the last subband of the last enabled UE has been refit,
-the symbol ends: ``STATUS.BUSY`` falls, ``STATUS.SYMBOLS`` counts up, and
-each enabled UE's ramp and center are updated (section 6.9). A symbol with
-no enabled UE ends at once.
+each enabled UE's ramp and center are updated (section 6.9), one UE a cycle
+from UE 0. Then the symbol ends: ``STATUS.BUSY`` falls and
+``STATUS.SYMBOLS`` counts up in the same cycle. A read that returns BUSY at
+0 therefore returns the new count and sees the updated registers. A symbol
+with no enabled UE ends at once.
 
 6 Arithmetic
 ============
@@ -349,9 +354,9 @@ All registers reset to 0. Memories are not reset. ``STATUS.OVERFLOW`` is
 set when a partition receives a word with no free place, and is cleared
 only by the core reset. The lanes pass no word that lacks a free place
 (section 4.1), so the bit guards against a fault inside the subsystem
-and no traffic at the pins sets it. ``STATUS.SUBBANDS``
-counts the subbands of the current or last symbol. ``STATUS.SYMBOLS`` counts
-finished symbols and wraps.
+and no traffic at the pins sets it. ``STATUS.SUBBANDS`` is cleared when
+``CTRL.START`` starts a symbol and counts each subband as it starts.
+``STATUS.SYMBOLS`` counts finished symbols and wraps.
 
 7.3 Writes During a Symbol
 --------------------------
@@ -391,9 +396,9 @@ The four 256x64 sequence tables form one pool of 4096 16-bit entries. Word
 ``w`` (0 to 1023) of the pool is entry ``w mod 256`` of table ``w >> 8`` and
 holds pool entries ``4w`` (bits 15:0) to ``4w+3`` (bits 63:48). Its lower
 half is at ``0x4000 + 8w`` and its upper half at ``0x4000 + 8w + 4``. A
-write of a lower half is held in a staging register. A write of an upper
-half writes the upper half and the staging register together into word
-``w`` of the upper half's address. Reads return the addressed half as
+write of a lower half is held in a staging register, which the core reset
+clears. A write of an upper half writes the upper half and the staging
+register together into word ``w`` of the upper half's address. Reads return the addressed half as
 stored in the table. Both combs of a 273-PRB symbol need at most 3276
 entries.
 
@@ -447,6 +452,8 @@ with ``ahb_hreadyout`` at 0.
 
 The table below gives the wait states of an isolated access, measured in
 simulation over many clock phases, before any wait for a free memory cycle.
+An access is isolated when at least three ``hclk`` cycles separate the end
+of the previous data phase from the end of its address phase.
 
 ========================== ===========
 Access                     Wait states
@@ -456,12 +463,23 @@ register or memory write   5
 ========================== ===========
 
 A new request is raised only after the acknowledge of the previous one has
-fallen, so an access that follows the previous one closely waits one or two
-cycles longer. After either reset ends, no request is raised for two
-``hclk`` cycles. An acknowledge of an access that was performed just as
-``hresetn`` arrived could otherwise be taken for the acknowledge of the
-next access. The first access after a reset is still served, with these
-two extra wait states.
+fallen. An access that follows more closely therefore waits up to three
+cycles longer if it is a read and up to two if it is a write, so at most 8
+and 7 wait states.
+
+An access that ends with ERROR because of its address, its size, a
+read-only register or ``STATUS.BUSY`` (sections 7.1 and 7.3) waits as a
+register access of the same direction before the first of its two ERROR
+cycles. An access met by a core reset (section 8.3) starts its ERROR in the
+cycle after its address phase, or, if it was already waiting, in the cycle
+after the ``hclk`` copy of the core reset asserts.
+
+No request is raised in the two ``hclk`` cycles that follow ``hresetn``
+rising or the release of the ``hclk`` copy of the core reset. An
+acknowledge of an access that was performed just as ``hresetn`` arrived
+could otherwise be taken for the acknowledge of the next access. The first
+access served after a reset (section 8.3) therefore waits two cycles longer
+if it is a read and one if it is a write.
 
 8.3 Resets
 ----------

@@ -42,13 +42,16 @@ Cycles per subband       640          10 N, or 2.5 cycles per RE
 Symbol time              43,840       4384 samples of a 30 kHz symbol, times 10
 Subbands per symbol      52 to 54     1638 REs per comb, 26 subbands per comb,
                                       one more for each UE that ends part-way
-Symbol processing        34,560 max   54 x 640, plus about 1,000 cycles of fill
+Symbol processing        34,933 max   54 x 640 = 34,560, plus 373 cycles of fill
 Sequence pool            4096 values  four 256x64 tables, four 16-bit values a word
 Sequence values needed   3276 max     273 PRBs x 6 REs x 2 combs
 ======================== ============ =============================================
 
-With 54 subbands the symbol uses 79% of its time, which leaves 21% for the
-pipeline fill and for front-end gaps.
+The fill is measured by the testbench run ``workload``, 53 subbands with
+the lanes at full rate, which takes 34,293 cycles, or 53 x 640 plus 373. A
+symbol of 54 subbands (two combs of 273 PRB) therefore takes 34,933 cycles
+from its first RE to its last estimate. That is about 80% of the symbol
+time, which leaves about 20% for front-end gaps.
 
 3 Architecture
 ==============
