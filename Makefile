@@ -18,9 +18,6 @@ override P_THREADS       := 10
 override T_THREADS       := 10
 override T_PLACE_THREADS := 4
 override T_PLACE_STAGES  := 3_1_global_place.odb 3_3_repair.odb 3_4_detail_place.odb
-# The revision-2 ECO runs once the top is built. Its detailed routing
-# still passes over the whole die and took 70 minutes at 4 threads.
-override E_THREADS       := 10
 # Threads of the scripts outside the stages (sign-off checks, views)
 THREADS        ?= 4
 BUILD          := build/flow
@@ -68,8 +65,7 @@ ORFS           = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) --no-print-dire
 
 .PHONY: all synth-partition place-partition abstract-partition ci-partition \
         route-partition views-partition synth-top place-top route-top views-top \
-        views signoff signoff-partition signoff-top signoff-eco clean-flow eco-src probes \
-        synth-eco route-eco views-eco FORCE
+        views signoff signoff-partition signoff-top clean-flow eco-src probes FORCE
 all: views-partition views-top
 
 # ----------------------------------------------------------------------------
@@ -80,7 +76,7 @@ all: views-partition views-top
 # A SCRIPT ending in .sh runs as a program, any other in OpenROAD.
 # A stage reruns only when the content key of its script, input, extra files
 # or settings changes, not when a fresh checkout gives the files new dates.
-stage_threads = $(if $(filter chest_eco,$(1)),$(E_THREADS),$(if $(filter chest,$(1)),$(if $(filter $(T_PLACE_STAGES),$(2)),$(T_PLACE_THREADS),$(T_THREADS)),$(P_THREADS)))
+stage_threads = $(if $(filter chest,$(1)),$(if $(filter $(T_PLACE_STAGES),$(2)),$(T_PLACE_THREADS),$(T_THREADS)),$(P_THREADS))
 
 define stage
 $(BUILD)/$(1)/keys/$(2).key: $(4) $(5) FORCE
@@ -316,10 +312,10 @@ views-top: $(TF)/chest_shift.sdc $(TF)/chest.gds $(TF)/chest.png $(TF)/chest.ske
 # Revision 2 source
 # ----------------------------------------------------------------------------
 
-# Revision 2 is a functional ECO on the released top. rtl/, model/ and tb/
-# stay at revision 1, so that the stages above still build it, and the
-# patches in eco/ are applied to a copy. The copy is written beside its
-# place and synced by content, so unchanged files keep their dates.
+# Revision 2 is kept as patches of rtl/, model/ and tb/, applied to a copy
+# for its function checks. Its gate patch fits the top layout of 70d19ca
+# and is not built here. The copy is written beside its place and synced
+# by content, so unchanged files keep their dates.
 ECO_SRC        := build/eco/src
 ECO_PATCHES    := $(sort $(wildcard eco/*.patch))
 
@@ -355,65 +351,6 @@ probes: eco-src FORCE
 	@echo "== probes: benches written to $(PROBES)"
 
 # ----------------------------------------------------------------------------
-# Revision 2 ECO on the released top
-# ----------------------------------------------------------------------------
-
-# The patched RTL is synthesized as the top was, for the equivalence proof.
-# The layout starts from the released top's final database and parasitics,
-# and takes the hand-written gate patch of eco/ with every other cell kept
-# in place.
-E              := $(BUILD)/chest_eco
-EF             := $(E)/final
-ECO_RTL        := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
-ECO_NETLIST    := eco/netlist_revision2.tcl
-
-$(E)/keys/1_synth.key: eco-src FORCE
-	@$(KEY) $@ "$(TOOLS) $(VT_LIST) $(DONT_USE_CELLS) $(CLOCK_PERIOD) THREADS=$(T_THREADS)" $(ECO_RTL) $(TOP_SDC) flow/synth.mk
-
-$(E)/1_synth.v: $(E)/keys/1_synth.key
-	@mkdir -p $(E)/logs $(E)/reports
-	@echo "== chest_eco 1_synth.v"
-	@SECONDS=0; $(ORFS) NUM_CORES=$(T_THREADS) DESIGN_NAME=chest FLOW_VARIANT=eco \
-	  VERILOG_FILES="$(abspath $(ECO_RTL))" SDC_FILE=$(abspath $(TOP_SDC)) \
-	  ADDITIONAL_LEFS="$(T_LEFS)" ADDITIONAL_LIBS="$(sort $(T_LIBS) $(P_LIBS))" \
-	  SYNTH_BLACKBOXES=chest_partition \
-	  do-yosys-canonicalize do-yosys > $(E)/logs/1_synth.log 2>&1 \
-	  || { tail -n 20 $(E)/logs/1_synth.log; exit 1; }; \
-	  echo "   chest_eco 1_synth.v: $${SECONDS} s"
-	@cp $(BUILD)/orfs/reports/asap7/chest/eco/synth_stat.txt $(E)/reports/synth_stat.txt
-	@cp $(BUILD)/orfs/results/asap7/chest/eco/1_2_yosys.v $@
-
-$(eval $(call stage,chest_eco,5_1_patch.odb,eco_patch.tcl,$(TF)/chest.odb,$(ECO_NETLIST) $(TF)/chest.spef $(TOP_SDC) $(T_FINAL_BLOCKS) flow/report.tcl,$(T_FINAL_ENV) SPEF=$(CURDIR)/$(TF)/chest.spef PATCH=$(CURDIR)/$(ECO_NETLIST) SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7))
-$(eval $(call stage,chest_eco,final/chest.odb,final.tcl,$(E)/5_1_patch.odb,$(TOP_SDC) $(T_FINAL_BLOCKS) $(ROUTE_FILES),$(T_FINAL_ENV)))
-
-$(EF)/chest.spef $(EF)/chest.def $(EF)/chest.v: $(EF)/chest.odb ;
-
-$(eval $(call stage,chest_eco,final/chest_shift.sdc,views.tcl,$(EF)/chest.odb,$(EF)/chest.spef constraints/chest_shift.sdc $(T_FINAL_BLOCKS),$(T_FINAL_ENV) VIEW=sdc CORNER=slow SPEF=$(CURDIR)/$(EF)/chest.spef BLOCK_LIB=$(CURDIR)/$(PF)/chest_partition_slow.lib SDC=$(CURDIR)/constraints/chest_shift.sdc))
-$(eval $(call stage,chest_eco,final/chest.skew,port_skew.tcl,$(EF)/chest.odb,$(T_SKEW_FILES) $(EF)/chest.spef,$(T_FINAL_ENV) SPEF=$(CURDIR)/$(EF)/chest.spef))
-$(eval $(call stage,chest_eco,final/chest.png,picture.tcl,$(EF)/chest.odb,,))
-$(eval $(call stage,chest_eco,final/chest_patch.png,eco_picture.tcl,$(EF)/chest.odb,$(ECO_NETLIST),PATCH=$(CURDIR)/$(ECO_NETLIST)))
-
-$(E)/keys/gds.key: $(EF)/chest.def $(PF)/chest_partition.gds $(PF)/chest_partition.lef flow/gds.sh FORCE
-	@$(KEY) $@ '$(TOOLS)' flow/gds.sh $(EF)/chest.def $(PF)/chest_partition.gds $(PF)/chest_partition.lef
-
-$(EF)/chest.gds: $(E)/keys/gds.key
-	@echo "== chest_eco final/chest.gds"
-	@mkdir -p $(E)/logs/final
-	@flow/gds.sh $(EF)/chest.def $@.tmp.gds $(T_GDS_LEFS) -- $(CELL_GDS) $(PF)/chest_partition.gds > $(E)/logs/final/gds.log 2>&1 \
-	  || { tail -n 20 $(E)/logs/final/gds.log; exit 1; }
-	@mv $@.tmp.gds $@
-
-E_VIEW_ENV     := SDC=$(CURDIR)/$(TOP_SDC) MACRO_LIBS="$(T_LIBS)" SPEF=$(CURDIR)/$(EF)/chest.spef
-E_VIEWS        := $(EF)/chest.lef $(foreach corner,slow typical fast,$(EF)/chest_$(corner).lib)
-
-$(eval $(call stage,chest_eco,final/chest.lef,views_top.tcl,$(EF)/chest.odb,,VIEW=lef))
-$(foreach corner,slow typical fast,$(eval $(call stage,chest_eco,final/chest_$(corner).lib,views_top.tcl,$(EF)/chest.odb,$(TOP_SDC) $(EF)/chest.spef $(PF)/chest_partition_$(corner).lib,$(E_VIEW_ENV) VIEW=lib CORNER=$(corner) BLOCK_LIB=$(CURDIR)/$(PF)/chest_partition_$(corner).lib)))
-
-synth-eco: $(E)/1_synth.v
-route-eco: $(EF)/chest.odb
-views-eco: $(E)/1_synth.v $(EF)/chest_shift.sdc $(EF)/chest.gds $(EF)/chest.png $(EF)/chest_patch.png $(EF)/chest.skew $(E_VIEWS)
-
-# ----------------------------------------------------------------------------
 # Subsystem hand-off views
 # ----------------------------------------------------------------------------
 
@@ -442,25 +379,13 @@ VIEW_FILES     := $(TF)/chest.gds $(T_VIEWS) $(PF)/chest_partition.lef \
                   $(PF)/chest_partition_func.sdc $(PF)/chest_partition_shift.sdc \
                   $(TF)/chest_func.sdc $(TF)/chest_shift.sdc $(PF)/chest_partition.def $(TF)/chest.def
 
-# Revision 2 has a set of its own, with the top's files from the ECO
-# database. Its abstract must equal release 1.1's, since the SoC keeps its
-# floorplan.
-VIEWS_ECO      := build/views_revision2
-VIEW_FILES_ECO := $(patsubst $(TF)/%,$(EF)/%,$(VIEW_FILES))
-
-views: views-partition views-top views-eco
-	@rm -rf $(VIEWS) $(VIEWS_ECO)
-	@mkdir -p $(VIEWS)/constraints $(VIEWS_ECO)/constraints
+views: views-partition views-top
+	@rm -rf $(VIEWS)
+	@mkdir -p $(VIEWS)/constraints
 	@cp $(VIEW_FILES) $(VIEWS)/
 	@cp constraints/*.sdc $(VIEWS)/constraints/
 	@echo "== views"
 	@FLOW_HOME=$(FLOW_HOME) scripts/check_views.sh $(VIEWS)
-	@cp $(VIEW_FILES_ECO) $(VIEWS_ECO)/
-	@cp constraints/*.sdc $(VIEWS_ECO)/constraints/
-	@echo "== views of revision 2"
-	@FLOW_HOME=$(FLOW_HOME) VIEWS_WORK=build/views_check_revision2 scripts/check_views.sh $(VIEWS_ECO)
-	@cmp $(VIEWS)/chest.lef $(VIEWS_ECO)/chest.lef
-	@echo "views: the LEF abstract of revision 2 equals release 1.1's"
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -469,7 +394,7 @@ views: views-partition views-top views-eco
 # The command judges each level, and the project's own scripts cover what it
 # does not measure. Every step runs whatever an earlier one gave, and a step
 # that fails is written to its level's status file. Only SIGNOFF PASS at
-# both levels and for revision 2 and a pass of every script is a sign-off. The partition's
+# both levels and a pass of every script is a sign-off. The partition's
 # steps need only the partition, so with make -j2 they run while the top is
 # built.
 REPORTS        := build/reports
@@ -504,22 +429,10 @@ signoff-top: views-top signoff-partition
 	run latency scripts/check_latency.sh; \
 	run flat_timing scripts/flat_timing.sh $(REPORTS)/flat_timing;,top)
 
-# Revision 2 is judged with its own configuration and the same scripts,
-# on the patched source and the ECO database.
-signoff-eco: views-eco signoff-partition probes
-	$(call signoff_steps, \
-	run signoff_eco signoff run signoff/chest_eco.toml -j $(SIGNOFF_JOBS) --record; \
-	run scan_eco env SCAN_WORK=build/scan/check_chest_eco scripts/check_scan.sh chest $(EF)/chest.odb $(PF)/chest_partition.odb; \
-	run xprop_eco scripts/check_xprop.sh $(ECO_SRC)/rtl; \
-	run vt_eco env DATABASE=$(EF)/chest.odb $(OPENROAD) scripts/check_vt.tcl; \
-	run outline_eco env DATABASE=$(EF)/chest.odb $(OPENROAD) scripts/check_outline.tcl; \
-	run latency_eco env LATENCY_WORK=build/latency_eco scripts/check_latency.sh designs/chest_eco.json; \
-	run flat_timing_eco scripts/flat_timing.sh --top-netlist $(EF)/chest.v --top-spef $(EF)/chest.spef $(REPORTS)/flat_timing_eco;,eco)
-
-signoff: signoff-partition signoff-top signoff-eco
-	@failed="$$(cat $(REPORTS)/partition.failed $(REPORTS)/top.failed $(REPORTS)/eco.failed | tr -s ' \n' ' ')"; \
+signoff: signoff-partition signoff-top
+	@failed="$$(cat $(REPORTS)/partition.failed $(REPORTS)/top.failed | tr -s ' \n' ' ')"; \
 	if [[ -n "$${failed// /}" ]]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
 clean-flow:
-	rm -rf $(BUILD)/chest_partition $(BUILD)/chest $(BUILD)/chest_eco $(BUILD)/orfs
+	rm -rf $(BUILD)/chest_partition $(BUILD)/chest $(BUILD)/orfs
