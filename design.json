@@ -84,7 +84,8 @@
       "tables": "+test=tables",
       "pool": "+test=pool",
       "multi": "+test=multi",
-      "full_scale": "+test=full_scale"
+      "full_scale": "+test=full_scale",
+      "symbol_end": "+test=symbol_end"
     }
   },
   "spec": "doc/interface.rst",

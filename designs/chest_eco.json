@@ -85,6 +85,7 @@
       "pool": "+test=pool",
       "multi": "+test=multi",
       "full_scale": "+test=full_scale",
+      "symbol_end": "+test=symbol_end",
       "ignore_ready": "+test=ignore_ready"
     }
   },

@@ -1158,6 +1158,120 @@ module chest_tb;
     ahb_check(ADDR_SHAPE + 16'd20, 32'h0);
   endtask
 
+  // ---- run: STATUS at the end of a symbol -----------------------------------
+  // The read train keeps to the hclk edges of the CTRL.START write, while each
+  // repeat starts the lanes a further third of a clk period after that write.
+  // Over the repeats the reads are then taken in every clk cycle around the
+  // symbol end. Reads stay READ_SPACING hclk cycles apart, so that no request
+  // waits for the previous acknowledge and the core performs each read a fixed
+  // few cycles after its address phase. The repeats take about 89000 cycles,
+  // close to CYCLE_LIMIT.
+  localparam int END_REPEATS  = 78;
+  localparam int END_WINDOW   = 8;
+  localparam int READ_SPACING = 10;
+  localparam int TRAIN_READS  = 100;
+
+  task automatic run_symbol_end();
+    logic [31:0] saved_ramp   [4];
+    logic [31:0] saved_center [4];
+    int          reads_at     [longint];
+    longint      first_idle;
+    longint      last_busy;
+    int          reads;
+
+    load_case("symbol_end");
+    clear_counters();
+    run_setup();
+    for (int u = 0; u < 4; u++) begin
+      saved_ramp[u]   = ue_shadow[u][REG_RAMP];
+      saved_center[u] = ue_shadow[u][REG_CENTER];
+    end
+    first_idle = CYCLE_LIMIT;
+    last_busy  = -CYCLE_LIMIT;
+    reads      = 0;
+
+    for (int repeat_index = 0; repeat_index < END_REPEATS && !failed; repeat_index++) begin
+      longint reference;
+
+      // same ramp and center in every repeat
+      if (repeat_index > 0) begin
+        for (int u = 0; u < 4; u++) begin
+          if (ue_shadow[u][REG_CFG][0]) begin
+            ahb_write(ue_address(u, REG_RAMP), saved_ramp[u]);
+            ahb_write(ue_address(u, REG_CENTER), saved_center[u]);
+          end
+        end
+        clear_counters();
+      end
+
+      ahb_write(ADDR_CTRL, 32'h1);
+      reference = -1;
+      fork
+        begin
+          #(repeat_index * clk_period / 3.0);
+          @(negedge clk);
+          for (int k = 0; k < 4; k++) lane_limit[k] = re_per_symbol;
+          lanes_on  = 4'b1111;
+          reference = cycle;
+        end
+        begin
+          int train_reads;
+          int idle_reads;
+          train_reads = 0;
+          idle_reads  = 0;
+          while (idle_reads < 3 && !failed) begin
+            logic [31:0] status;
+            longint      offset;
+            int          taken_mark;
+
+            // address phase in clk cycles after the lanes started
+            taken_mark = ahb_taken;
+            offset     = -CYCLE_LIMIT;
+            fork
+              ahb_read(ADDR_STATUS, status);
+              begin
+                wait (ahb_taken > taken_mark);
+                if (reference >= 0) offset = cycle - reference;
+              end
+              repeat (READ_SPACING) @(posedge hclk);
+            join
+            reads++;
+            train_reads++;
+
+            if (status[0] && status[31:16] !== 16'(repeat_index))
+              fail($sformatf("repeat %0d: STATUS %08h with BUSY 1, expected SYMBOLS %0d",
+                             repeat_index, status, repeat_index));
+            if (!status[0] && status[31:16] !== 16'(repeat_index + 1))
+              fail($sformatf("repeat %0d: STATUS %08h with BUSY 0, expected SYMBOLS %0d",
+                             repeat_index, status, repeat_index + 1));
+            if (offset >= 0) begin
+              reads_at[offset]++;
+              if (status[0] && offset > last_busy) last_busy = offset;
+              if (!status[0] && offset < first_idle) first_idle = offset;
+            end
+            if (!status[0]) idle_reads++;
+            if (train_reads > TRAIN_READS) fail($sformatf("repeat %0d: STATUS.BUSY stays 1", repeat_index));
+          end
+        end
+      join
+
+      wait_timing(timing_per_symbol);
+      wait_all_estimates();
+      lanes_on = 4'b0000;
+      if (repeat_index == 0) check_symbol_end(0);
+    end
+    finish_case();
+
+    // reach of the reads
+    if (first_idle == CYCLE_LIMIT) fail("no read returned STATUS.BUSY 0");
+    for (longint offset = first_idle - END_WINDOW; offset <= first_idle + END_WINDOW; offset++)
+      if (!reads_at.exists(offset))
+        fail($sformatf("no read taken %0d cycles after the lanes started (first read with BUSY 0 at %0d)",
+                       offset, first_idle));
+    $display("%0d STATUS reads in %0d repeats, last with BUSY 1 taken %0d and first with BUSY 0 taken %0d cycles after the lanes started",
+             reads, END_REPEATS, last_busy, first_idle);
+  endtask
+
   // ---- main -----------------------------------------------------------------
   initial begin
     failed              = 1'b0;
@@ -1253,6 +1367,7 @@ module chest_tb;
         load_case("full_scale");
         run_case();
       end
+      "symbol_end":   run_symbol_end();
       "multi": begin
         // the lanes run ahead into the second symbol
         lanes_gated = 1'b0;

@@ -104,6 +104,14 @@ CASES = {
                     values=[(32700, -32700), (-32700, 32700), (-32700, -32700), (32700, 32700)]),
         },
     ),
+    "symbol_end": dict(
+        seed=108,
+        symbols=1,
+        ues={
+            1: dict(kind="zc", prb=8, group=13, base=0, ramp=0x0040, center=2,
+                    delays=[2.0, 3.7], powers=[0, -5], amplitude=8000, snr=25),
+        },
+    ),
 }
 
 TABLE_SCALE = 56
