@@ -293,9 +293,9 @@ is still 0 for two ``clk`` cycles (interface specification, section 7.6).
 Everything else that the SoC integrates is the same in both revisions:
 the outline, every pin and its place, the LEF abstract, the port budgets,
 the clocks and their arrival at the pins, the scan chains and the
-partition with its views. Revision 2 is an ECO on release 1.1's layout,
-which added cells in the top's strip and changed the base layers where they
-stand, so its GDS, netlist, SPEF and timing models are new files.
+partition with its views. Revision 2 is specified and its RTL is checked,
+but it has no layout. Its gate patch was written for the top layout of
+commit ``70d19ca``, which the current top replaces.
 
 8 Views
 =======
@@ -405,12 +405,13 @@ at ``hclk``.
 
 Release 1.1 is run 08's design, and both levels gave SIGNOFF PASS in one
 ``make signoff`` from a clean checkout. Every figure in these notes comes
-from that run unless a section names another. A later rebuild from an
-empty folder gave the partition exactly, but not the top's clock tree, and
-the top is being built again with a fixed clock-tree stage. Until it is
-signed off, its figures here may still move within the record's 2%.
-Revision 2 (section 7.1) is not yet signed off, and no file of it is
-delivered. Release 1.0 remains run 06's
+from that run unless a section names another. The current design differs
+from release 1.1 in the top's sequencer alone, which makes ``STATUS.BUSY``
+fall and ``STATUS.SYMBOLS`` count up in the same cycle (interface
+specification, section 5.2). Its top is laid out again from that RTL, with
+the clock-tree stage that takes macros in name order, and is not yet signed
+off, so the top's figures here may still move. Revision 2 (section 7.1) has
+no layout, and no file of it is delivered. Release 1.0 remains run 06's
 design and is not signed off.
 
 The timing, power and IR figures that involve the SRAM macros rest on
