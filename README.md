@@ -47,20 +47,34 @@ are estimates.
 
 ## Status
 
-**Release 1.1 is open again.** A rebuild from an empty folder (run 09, `runs/09_rebuild_and_revision2.rst`)
-gave the partition byte for byte and SIGNOFF PASS with run 08's figures, but the top's clock-tree stage came
-out another way. It took the macros in the order of their database handles, which hold memory addresses.
-Since `818ab09` it takes them in name order, and two builds of the stage now give the same database. The top
-must be built again from its clock tree and signed off, and until then the top figures above are run 08's
-and no run has rebuilt them from committed files.
+**The current design is not signed off.** It is release 1.1 with one mend in the top's sequencer: at the
+end of a symbol `STATUS.BUSY` falls and `STATUS.SYMBOLS` counts up in the same `clk` cycle (interface
+specification, section 5.2). Before the mend one cycle read BUSY 0 with the count of the symbol before. The
+testbench run `symbol_end` reads `STATUS` in every `clk` cycle across a symbol end and fails on release
+1.1's RTL. The partition's RTL is unchanged, and the top is laid out again from the mended RTL (run 10,
+`runs/10_symbol_end.rst`). Until that run is signed off, every figure in the table above is release 1.1's
+(run 08) and none is the current design's.
 
-**Revision 2 (release 1.2) is in progress and not signed off.** It adds `OVERFLOW_LANE` to `STATUS` bits 5:2
-and reads `0x43480002` in `ID` (interface specification, section 7.6), as patches in `eco/` that make applies
-to a copy, so `rtl/` and `model/` stay at 1.1. A gate patch of 14 cells was placed and routed on run 08's top
-with every other cell kept (`flow/eco_patch.tcl`, `make views-eco`): 0 routing violations, setup +10.4 ps and
-hold +9.9 ps in the flow's own timing. Sign-off of `chest_eco` could not read that netlist, since a new cell
-and net shared a name, which `5847fc8` fixes. The ECO is to be built again on the rebuilt top, then signed
-off with `signoff/chest_eco.toml`.
+On the RTL of commit `a502845`, `bash .ci/run` passed on a clean clone with an empty HOME (11 of 11 steps,
+about 18 minutes): lock, design, bench, mutants and coverage at both levels and for revision 2, the
+partition's flow to global placement with its early sign-off and floorplan check, and the top's synthesis
+with its early sign-off. The top's mutants check caught 29 of 30 and 17 of 20, with survivors 19, 103, 104
+and 108 as in release 1.1.
+
+**Revision 2 has no layout.** It adds `OVERFLOW_LANE` to `STATUS` bits 5:2 and reads `0x43480002` in `ID`
+(interface specification, section 7.6), as patches in `eco/` that `make eco-src` applies to a copy of
+`rtl/`, `model/` and `tb/`. The copy takes the sequencer mend from `rtl/`, and CI runs its function checks.
+Its gate patch (`eco/netlist_revision2.tcl`, placed by `flow/eco_patch.tcl` and drawn by
+`flow/eco_picture.tcl`) names nets of the top netlist of release 1.1. It fits only that layout and is not
+part of the build or CI. Its stages are those of commit `70d19ca` (`make views-eco`, `make -j2 signoff`).
+Run 09 placed and routed it on run 08's top as a trial at `68c9500` (`runs/09_rebuild_and_revision2.rst`).
+The trial's netlist gave a new cell and net one name, which `5847fc8` mends, and the mended patch has not
+been routed.
+
+**Release 1.1 was not rebuilt.** Run 09 rebuilt its partition from an empty folder byte for byte, with
+SIGNOFF PASS and run 08's figures, but the top's clock-tree stage came out another way. It took the macros
+in the order of their database handles, which hold memory addresses. Since `818ab09` it takes them in name
+order, and two builds of the stage gave the same database. Run 10 is the first top built to the end with it.
 
 Release 1.1's sign-off, as recorded at commit `5e47d42` for run 08's design:
 
@@ -80,6 +94,8 @@ each ECO round and on the final database.
 
 Known weaknesses of release 1.1:
 
+- For one `clk` cycle at the end of each symbol, `STATUS` reads BUSY 0 with the count of the symbol before.
+  The current design mends it, and its layout is not yet signed off.
 - The ECO rounds' design repair runs without a parasitics estimate (EST-0027), so it sees no wires.
 - The split stage's 150 ps wire rule has no margin study.
 - The top's first ECO round loses about 43 ps of setup in legalization and routing, which the second round
@@ -113,7 +129,7 @@ Known weaknesses of release 1.1:
 | `flow/` | synthesis settings and the Tcl stages from floorplan to ECO, extraction and views |
 | `scripts/` | the project's own checks (scan, four-state reset, targets, latencies, clock report, flat timing, view read-back) and the budget derivation |
 | `signoff/` | sign-off configuration, locked limits and the pending list; `chest_common.toml` holds the top's settings that `chest.toml` and `chest_eco.toml` share |
-| `eco/` | revision 2 as patches of the RTL, model and testbench, and the hand-written gate patch |
+| `eco/` | revision 2 as patches of the RTL, model and testbench, and its hand-written gate patch, which runs at `70d19ca` only |
 | `doc/` | specification, interface, budgets, design review, integration notes |
 | `runs/` | table of runs, records of runs that decided something, pictures, `signoff.csv` |
 
@@ -131,13 +147,12 @@ what is missing.
 | `make views-partition` | partition from synthesis to GDS, LEF, Liberty of each corner, netlist, SPEF and SDC |
 | `make views-top` | top level to GDS, netlist, SPEF and SDC, on the routed partition's views, and the subsystem's own LEF abstract and Liberty timing model at each corner |
 | `make views` | both levels, the hand-off set gathered in `build/views` and each view read back by `scripts/check_views.sh` |
-| `make eco-src` | applies the patches of `eco/` to a copy of `rtl/`, `model/` and `tb/` in `build/eco/src` |
-| `make views-eco` | revision 2: the patched RTL synthesized again, the gate patch placed and routed on the released top, its GDS, netlist, SPEF, SDC, LEF and Liberty models |
-| `make -j2 signoff` | both levels and revision 2, `signoff run` for `chest_partition`, `chest` and `chest_eco` with `--record`, and the project's own checks on both revisions; `signoff-partition`, `signoff-top` and `signoff-eco` run one part's steps |
+| `make eco-src` | applies revision 2's patches of `eco/` to a copy of `rtl/`, `model/` and `tb/` in `build/eco/src` |
+| `make -j2 signoff` | both levels from an empty folder, `signoff run` for `chest_partition` and `chest` with `--record`, and the project's own checks; `signoff-partition` and `signoff-top` run one level's steps |
 
 Stages rerun only when the content of their inputs changes. Each stage's thread count is fixed in the
-Makefile and is part of its key: 10 for the partition, for the top from its clock tree on and for the
-revision-2 ECO, and 4 for the top's three placement stages, which gave another database at 10. Sign-off runs at 5 jobs. A count given on
+Makefile and is part of its key: 10 for the partition and for the top from its clock tree on, and 4 for
+the top's three placement stages, which gave another database at 10. Sign-off runs at 5 jobs. A count given on
 the command line changes nothing. Run 09 showed the partition and the top to its clock tree equal byte for
 byte from an empty folder; the top's clock-tree stage repeats since `818ab09`.
 
