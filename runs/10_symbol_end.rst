@@ -1,0 +1,63 @@
+..
+   ===========================================================================
+   10_symbol_end.rst : symbol-end STATUS mend and the top laid out again
+   ===========================================================================
+
+==================================================
+Run 10: Symbol-End STATUS and a New Top Layout
+==================================================
+
+1 Cause and Mend
+================
+
+The interface specification (section 5.2) lets firmware poll
+``STATUS.BUSY`` and read the count of finished symbols from the same word.
+In release 1.1 one ``clk`` cycle at each symbol end held BUSY 0 with the
+count of the symbol before. The sequencer cleared ``busy`` and raised
+``symbol_done`` at the same edge, and ``chest_config.sv`` counts
+``SYMBOLS`` one edge after ``symbol_done``. A read performed in the cycle
+between returned, for example, ``0x00030300`` between ``0x00030301`` and
+``0x00040300``.
+
+The sequencer now raises ``symbol_done`` on its move from ``UPDATE`` to
+``DONE``, one cycle earlier, so ``SYMBOLS`` counts up at the edge at which
+``busy`` falls (``59ae83c``). Nothing else reads ``symbol_done``. The
+UE ramps and centers are still written one UE a cycle before BUSY falls,
+the last at the same edge. Revision 2's patches do not touch the
+sequencer, so its copy takes the mend from ``rtl/`` and its patches apply
+unchanged.
+
+2 Test
+======
+
+The testbench run ``symbol_end`` repeats a one-subband symbol 78 times
+(UE 1, Zadoff-Chu N = 47, 8 PRB). Each repeat starts the lanes a third of
+a ``clk`` period later against a train of ``STATUS`` reads held to the
+``hclk`` edges of the ``CTRL.START`` write. The run fails if a read gives
+BUSY 0 with the old count or BUSY 1 with the new one, or if any ``clk``
+cycle within 8 of the first BUSY-0 read holds no read's address phase.
+
+========================= ============================================================
+RTL                       Run ``symbol_end`` (``signoff run --only design,bench``)
+========================= ============================================================
+``70d19ca`` (release 1.1) ``BENCH FAIL symbol_end: repeat 14: STATUS 000e0100 with BUSY 0, expected SYMBOLS 15``
+``348e698`` (mended)      pass, 2402 reads, last BUSY 1 at cycle 671, first BUSY 0 at 672
+Revision 2 on ``348e698`` pass
+========================= ============================================================
+
+Two of the 2402 reads fell in the faulty cycle on the old RTL, in repeats
+14 and 15, so the margin of the test is small. The address phase stands in
+for the cycle in which the core performs the read, which lies a fixed few
+cycles later with up to one cycle of phase jitter. The run takes about
+89,000 of the bench's 100,000-cycle limit. The top's mutants check on the
+mended RTL caught 29 of 30 and 17 of 20, with survivors 19, 103, 104 and
+108 as in release 1.1, and no mutant is first caught by the new run.
+
+3 Layout
+========
+
+The build folder was empty at the start of the run, so both levels are
+built from synthesis with ``make`` at the committed thread counts. The
+partition's RTL and flow are unchanged since run 09, which rebuilt it byte
+for byte. The top's synthesized netlist has 41,276 cells against release
+1.1's 41,241.
