@@ -61,3 +61,21 @@ built from synthesis with ``make`` at the committed thread counts. The
 partition's RTL and flow are unchanged since run 09, which rebuilt it byte
 for byte. The top's synthesized netlist has 41,276 cells against release
 1.1's 41,241.
+
+The partition came out with run 08's figures exactly, and its sign-off in
+``make -j2 signoff`` gave SIGNOFF PASS with 28 checks passed
+(``10_reports/signoff_partition.txt``). Its bench now holds the mended top
+and the run ``symbol_end``. ``--record`` left ``runs/signoff.csv``
+unchanged.
+
+::
+
+  figures: ... cell_area_um2=8202.9 wire_length_um=3.1776e+05 power_mw=53.668
+           period_ns=0.8138 setup_slack_ns=0.012162 hold_slack_ns=0.006034 ...
+  SIGNOFF PASS chest_partition: 28 passed; not applicable: frozen, antenna,
+  rebuilt, levels, faults, record
+
+Its mutants check left survivor 22 of the general draw, and caught 19 of
+20 of the control draw with the main bench alone and 20 of 20 with the
+``stat_ready`` probe, as in run 09. The scan, Vt and utilization checks
+passed (4 chains of 1,115 flip-flops, SLVT 0.7%, utilization 53.91%).
