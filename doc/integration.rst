@@ -100,8 +100,9 @@ core period with no hold check. In functional mode ``scan_en`` and
 ``rst_n`` may be asserted and released at any time, and must stay low for
 at least three ``hclk`` periods (6.1 ns) while both clocks run. A shorter
 pulse can reach the ``clk`` and ``hclk`` copies of the reset at different
-times, and an AHB write in flight can then be performed although it ended
-with ERROR, or end with OKAY although the core reset while it waited. Two
+times. An AHB write in flight, ``CTRL.START`` among them, can then be
+performed although it ended with ERROR, end with OKAY although the core
+reset while it waited, or end with ERROR although the core never reset. Two
 flip-flops in ``clk`` and two in ``hclk`` synchronize both edges of
 ``rst_n``. The core reset register after them releases at the third
 ``clk`` edge after the pin rises, and the four partitions leave reset in
