@@ -79,3 +79,24 @@ Its mutants check left survivor 22 of the general draw, and caught 19 of
 20 of the control draw with the main bench alone and 20 of 20 with the
 ``stat_ready`` probe, as in run 09. The scan, Vt and utilization checks
 passed (4 chains of 1,115 flip-flops, SLVT 0.7%, utilization 53.91%).
+
+The top was built from its new netlist through the same stages as release
+1.1, with the clock-tree stage of ``818ab09`` (``10_reports/top_flow.txt``,
+picture ``pictures/chest_routed_run10.png``). The first ECO round stopped
+on a pin with no access point, as in run 06, and its second attempt, which
+routes that pin's net again, passed. The figures below are the flow's own
+STA, not sign-off's.
+
+============================ ========= ========= ============================
+Stage                        Setup     Hold      Port-register skew, SS
+============================ ========= ========= ============================
+Clock tree                   +4.3 ps   +9.3 ps   within 15 ps of the mean
+Global route                 +2.7 ps   +10.1 ps  --
+ECO round 1, after repair    +10.0 ps  +10.0 ps  18.1 ps
+ECO round 2, after repair    +11.0 ps  +10.0 ps  18.1 ps
+Final                        +6.1 ps   +6.7 ps   18.3 ps (limit 30.7 ps)
+Release 1.1, final (run 08)  +14.8 ps  +9.2 ps   19.6 ps (sign-off)
+============================ ========= ========= ============================
+
+Detailed routing ended with 0 violations. The whole top took 2 h 15 min
+from the clock tree to its views.
