@@ -98,5 +98,5 @@ Final                        +6.1 ps   +6.7 ps   18.3 ps (limit 30.7 ps)
 Release 1.1, final (run 08)  +14.8 ps  +9.2 ps   19.6 ps (sign-off)
 ============================ ========= ========= ============================
 
-Detailed routing ended with 0 violations. The whole top took 2 h 15 min
+Detailed routing ended with 0 violations. The whole top took 2 h 25 min
 from the clock tree to its views.
