@@ -100,3 +100,32 @@ Release 1.1, final (run 08)  +14.8 ps  +9.2 ps   19.6 ps (sign-off)
 
 Detailed routing ended with 0 violations. The whole top took 2 h 25 min
 from the clock tree to its views.
+
+4 Sign-Off
+==========
+
+The top's sign-off in the same ``make -j2 signoff`` gave SIGNOFF PASS with
+29 checks passed (``10_reports/signoff_top.txt``). Its figures replace
+release 1.1's rows of ``runs/signoff.csv``.
+
+::
+
+  figures: ... synth_cells=41266 cell_area_um2=5780 wire_length_um=3.1242e+05
+           power_mw=263.21 setup_slack_ns=0.006093 hold_slack_ns=0.006681 ...
+  SIGNOFF PASS chest: 29 passed; not applicable: frozen, antenna, rebuilt,
+  faults, record
+
+=========================== ============== ==============
+Top figure                  Run 08 (1.1)   Run 10
+=========================== ============== ==============
+Setup, SS                   +14.8 ps       +6.1 ps
+Hold, FF                    +9.2 ps        +6.7 ps
+Port-register skew, SS      19.6 ps        18.3 ps
+Standard-cell area          5,794.7 um2    5,780.0 um2
+Wire length                 313,680 um     312,416 um
+Power, workload (estimate)  263.25 mW      263.21 mW
+=========================== ============== ==============
+
+The setup slack moved by 8.7 ps, within the record's 2% of the period
+(16.3 ps). The mutants check left 19, 103, 104 and 108, as before. The DRC
+deck ran on 191 of the die's 952 windows.

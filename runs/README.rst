@@ -41,6 +41,8 @@ Run   Commit     Level            Stage reached   WNS (ps)  TNS (ps) Hold   Over
 09    d7cb441    chest_partition  sign-off        +12.2     0        +6.0   0         0     8,203
 09    818ab09    chest            clock tree      +5.6      0        +8.4   --        --    --
 09    68c9500    chest_eco        final (trial)   +10.4     0        +9.9   0         0     --
+10    7a62d77    chest_partition  sign-off        +12.2     0        +6.0   0         0     8,203
+10    7a62d77    chest            sign-off        +6.1      0        +6.7   0         0     5,780
 ===== ========== ================ =============== ========= ======== ====== ========= ===== ==========
 
 Run 03 repeats run 02 with the signal layers set in the floorplan (M2 to
@@ -103,3 +105,7 @@ Records:
   ``08_reports/``.
 * ``09_rebuild_and_revision2.rst``: rebuild of release 1.1 from empty,
   the clock-tree order fix and the first trial of the revision-2 ECO.
+* ``10_symbol_end.rst``: the symbol-end ``STATUS`` mend and its test,
+  both levels built from an empty folder, the top laid out again from the
+  mended RTL, and sign-off PASS of both levels. Report excerpts are in
+  ``10_reports/``.

@@ -47,13 +47,26 @@ are estimates.
 
 ## Status
 
-**The current design is not signed off.** It is release 1.1 with one mend in the top's sequencer: at the
-end of a symbol `STATUS.BUSY` falls and `STATUS.SYMBOLS` counts up in the same `clk` cycle (interface
-specification, section 5.2). Before the mend one cycle read BUSY 0 with the count of the symbol before. The
-testbench run `symbol_end` reads `STATUS` in every `clk` cycle across a symbol end and fails on release
-1.1's RTL. The partition's RTL is unchanged, and the top is laid out again from the mended RTL (run 10,
-`runs/10_symbol_end.rst`). Until that run is signed off, every figure in the table above is release 1.1's
-(run 08) and none is the current design's.
+**The current design** is release 1.1 with one mend in the top's sequencer: at the end of a symbol
+`STATUS.BUSY` falls and `STATUS.SYMBOLS` counts up in the same `clk` cycle (interface specification,
+section 5.2). Before the mend one cycle read BUSY 0 with the count of the symbol before. The testbench run
+`symbol_end` reads `STATUS` in every `clk` cycle across a symbol end and fails on release 1.1's RTL. The
+partition's RTL is unchanged, and the top was laid out again from the mended RTL in run 10
+(`runs/10_symbol_end.rst`), one `make -j2 signoff` at commit `7a62d77` into an empty build folder.
+
+| Run 10 | Partition | Top |
+|---|---|---|
+| `signoff run --record` | **SIGNOFF PASS**, 28 checks | **SIGNOFF PASS**, 29 checks |
+| Setup, slow corner | +12.2 ps | +6.1 ps |
+| Hold, fast corner | +6.0 ps | +6.7 ps |
+| Standard-cell area | 8,202.9 um2 | 5,780.0 um2 |
+| Power on the workload (estimate) | 53.67 mW | 263.21 mW |
+| Port-register skew, `clk`, SS / TT / FF | 27.1 / 25.2 / 23.7 ps | 18.3 / 13.8 / 11.7 ps |
+| Port-register skew, `hclk`, SS / TT / FF | -- | 3.3 / 2.9 / 2.8 ps |
+
+The partition gave run 08's figures exactly. The other figures of the table above are run 08's, and run 10
+did not measure them again apart from what its sign-off checks passed. The project's own checks of run 10
+are listed in its record. `signoff run --release` was not run on run 10, and `make views` was not run.
 
 On the RTL of commit `a502845`, `bash .ci/run` passed on a clean clone with an empty HOME (11 of 11 steps,
 about 18 minutes): lock, design, bench, mutants and coverage at both levels and for revision 2, the
