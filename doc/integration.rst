@@ -409,9 +409,10 @@ Release 1.1 is run 08's design, and both levels gave SIGNOFF PASS in one
 from that run unless a section names another. The current design differs
 from release 1.1 in the top's sequencer alone, which makes ``STATUS.BUSY``
 fall and ``STATUS.SYMBOLS`` count up in the same cycle (interface
-specification, section 5.2). Its top is laid out again from that RTL, with
-the clock-tree stage that takes macros in name order, and is not yet signed
-off, so the top's figures here may still move. Revision 2 (section 7.1) has
+specification, section 5.2). Its top was laid out again from that RTL in
+run 10, with the clock-tree stage that takes macros in name order, and
+both levels gave SIGNOFF PASS. The top's figures here are still run 08's,
+and run 10's main figures are in its run record. Revision 2 (section 7.1) has
 no layout, and no file of it is delivered. Release 1.0 remains run 06's
 design and is not signed off.
 
