@@ -129,3 +129,24 @@ Power, workload (estimate)  263.25 mW      263.21 mW
 The setup slack moved by 8.7 ps, within the record's 2% of the period
 (16.3 ps). The mutants check left 19, 103, 104 and 108, as before. The DRC
 deck ran on 191 of the die's 952 windows.
+
+The project's checks passed on run 10's final databases
+(``10_reports/project_checks.txt``, ``10_flat_timing/``). The top's scan
+shift ran in ``make``. To land in time, the top's four-state reset,
+Vt, outline, latency and flat-timing checks were run by hand with the
+Makefile's own commands beside that step, on the same databases.
+
+================== ================================================
+Check              Result
+================== ================================================
+Scan               partition 4 of 4 chains, top 20 of 20
+Four-state reset   11 of 11 at both levels
+SLVT share         partition 0.7%, top 0.5%
+Utilization        53.91%
+Outline            334.80 x 278.64 um, ratio 1.202, channel 10.78 um
+Latency            broadcast 4 cycles, skew 0, refit 11 cycles
+Flat timing        met, whole design setup +6.09 ps, hold +6.03 ps
+================== ================================================
+
+Not run on run 10: ``signoff run --release`` at either level and
+``make views``.

@@ -65,8 +65,11 @@ partition's RTL is unchanged, and the top was laid out again from the mended RTL
 | Port-register skew, `hclk`, SS / TT / FF | -- | 3.3 / 2.9 / 2.8 ps |
 
 The partition gave run 08's figures exactly. The other figures of the table above are run 08's, and run 10
-did not measure them again apart from what its sign-off checks passed. The project's own checks of run 10
-are listed in its record. `signoff run --release` was not run on run 10, and `make views` was not run.
+did not measure them again apart from what its sign-off checks passed. The project's own checks passed on
+run 10's databases: scan (4 and 20 chains), four-state reset, SLVT share, utilization, outline, latency,
+and flat timing with every instance met (whole design +6.09 ps setup, +6.03 ps hold). The top's scan ran in
+`make`, and the other top checks were run by hand with the Makefile's commands on the same databases.
+`signoff run --release` and `make views` were not run on run 10.
 
 On the RTL of commit `a502845`, `bash .ci/run` passed on a clean clone with an empty HOME (11 of 11 steps,
 about 18 minutes): lock, design, bench, mutants and coverage at both levels and for revision 2, the
