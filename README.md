@@ -111,7 +111,7 @@ each ECO round and on the final database.
 Known weaknesses of release 1.1:
 
 - For one `clk` cycle at the end of each symbol, `STATUS` reads BUSY 0 with the count of the symbol before.
-  The current design mends it, and its layout is not yet signed off.
+  The current design mends it (run 10).
 - The ECO rounds' design repair runs without a parasitics estimate (EST-0027), so it sees no wires.
 - The split stage's 150 ps wire rule has no margin study.
 - The top's first ECO round loses about 43 ps of setup in legalization and routing, which the second round
