@@ -130,9 +130,10 @@ partition lowers ``re_ready`` as soon as the free words of its two RE
 buffers fall to ``RE_ROUND_TRIP`` = 10, which covers the longest round
 trip from the partition's decision to the last word that can still arrive.
 Every accepted word is therefore stored. ``re_ready`` is 0 while the core is
-in reset. After ``rst_n`` rises, ``re_ready`` rises on all four lanes in the
-same cycle, at the eleventh rising ``clk`` edge, or at the twelfth when the
-synchronizer takes one more cycle.
+in reset. ``re_ready`` rises on all four lanes in the same cycle, at the
+tenth rising ``clk`` edge after ``rst_n`` rises, or at the eleventh when the
+synchronizer takes one more cycle, so the first word can be taken at the
+eleventh or twelfth edge.
 
 4.2 Estimate Egress
 -------------------
@@ -479,7 +480,9 @@ rising or the release of the ``hclk`` copy of the core reset. An
 acknowledge of an access that was performed just as ``hresetn`` arrived
 could otherwise be taken for the acknowledge of the next access. The first
 access served after a reset (section 8.3) therefore waits two cycles longer
-if it is a read and one if it is a write.
+if it is a read and one if it is a write, and one cycle more again if
+``hresetn`` was low at only one ``hclk`` edge while an access waited in the
+crossing.
 
 8.3 Resets
 ----------
