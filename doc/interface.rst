@@ -480,7 +480,7 @@ rising or the release of the ``hclk`` copy of the core reset. An
 acknowledge of an access that was performed just as ``hresetn`` arrived
 could otherwise be taken for the acknowledge of the next access. The first
 access served after a reset (section 8.3) therefore waits two cycles longer
-if it is a read and one if it is a write, and one cycle more again if
+if it is a read and one if it is a write, and up to one cycle more again if
 ``hresetn`` was low at only one ``hclk`` edge while an access waited in the
 crossing.
 
