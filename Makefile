@@ -156,18 +156,18 @@ $(eval $(call stage,chest_partition,4_1_cts.odb,cts_partition.tcl,$(P)/3_5_scan.
 $(eval $(call stage,chest_partition,5_1_global_route.odb,global_route.tcl,$(P)/4_1_cts.odb,$(PARTITION_SDC) $(ROUTE_FILES),$(P_ENV) HOLD_MARGIN=$(P_HOLD_MARGIN) SIGNAL_LAYERS=M2-M5 CLOCK_LAYERS=M4-M5))
 $(eval $(call stage,chest_partition,5_2_detail_route.odb,detail_route.tcl,$(P)/5_1_global_route.odb,,SIGNAL_LAYERS=M2-M5 CLOCK_LAYERS=M4-M5))
 $(eval $(call stage,chest_partition,5_2_detail_route.spef,extract.tcl,$(P)/5_2_detail_route.odb,,))
-$(eval $(call stage,chest_partition,5_3_eco.odb,eco.sh,$(P)/5_2_detail_route.odb,flow/eco.tcl $(PARTITION_SDC) $(P)/5_2_detail_route.spef flow/report.tcl,$(P_ENV) HOLD_MARGIN=$(P_HOLD_MARGIN) SPEF=$(P)/5_2_detail_route.spef SIGNAL_LAYERS=M2-M5 CLOCK_LAYERS=M4-M5))
+$(eval $(call stage,chest_partition,5_3_eco.odb,route_retry.sh,$(P)/5_2_detail_route.odb,flow/eco.tcl flow/drc_nets.tcl $(PARTITION_SDC) $(P)/5_2_detail_route.spef flow/report.tcl,$(P_ENV) ROUTE_SCRIPT=eco.tcl HOLD_MARGIN=$(P_HOLD_MARGIN) SPEF=$(P)/5_2_detail_route.spef SIGNAL_LAYERS=M2-M5 CLOCK_LAYERS=M4-M5))
 # A second round reads the first round's own extraction. The first round
 # moved the mean clock arrival that the port budgets count from, and the
 # final read found a port hold miss that the first round had not seen.
 $(eval $(call stage,chest_partition,5_3_eco.spef,extract.tcl,$(P)/5_3_eco.odb,,))
-$(eval $(call stage,chest_partition,5_4_eco.odb,eco.sh,$(P)/5_3_eco.odb,flow/eco.tcl $(PARTITION_SDC) $(P)/5_3_eco.spef flow/report.tcl,$(P_ENV) HOLD_MARGIN=$(P_HOLD_MARGIN) SPEF=$(P)/5_3_eco.spef SIGNAL_LAYERS=M2-M5 CLOCK_LAYERS=M4-M5))
+$(eval $(call stage,chest_partition,5_4_eco.odb,route_retry.sh,$(P)/5_3_eco.odb,flow/eco.tcl flow/drc_nets.tcl $(PARTITION_SDC) $(P)/5_3_eco.spef flow/report.tcl,$(P_ENV) ROUTE_SCRIPT=eco.tcl HOLD_MARGIN=$(P_HOLD_MARGIN) SPEF=$(P)/5_3_eco.spef SIGNAL_LAYERS=M2-M5 CLOCK_LAYERS=M4-M5))
 # The ECO rounds' design repair does not see the routed wires, and left one
 # 80-pin net in the stage-5 multiplier over the slew limit (run 06). The
 # last stage splits the loads of each net that the extraction finds over
 # the target (flow/split_loads.tcl).
 $(eval $(call stage,chest_partition,5_4_eco.spef,extract.tcl,$(P)/5_4_eco.odb,,))
-$(eval $(call stage,chest_partition,5_5_split.odb,route_retry.sh,$(P)/5_4_eco.odb,flow/split_loads.tcl $(PARTITION_SDC) $(P)/5_4_eco.spef flow/report.tcl,$(P_ENV) ROUTE_SCRIPT=split_loads.tcl SPEF=$(P)/5_4_eco.spef SIGNAL_LAYERS=M2-M5 CLOCK_LAYERS=M4-M5))
+$(eval $(call stage,chest_partition,5_5_split.odb,route_retry.sh,$(P)/5_4_eco.odb,flow/split_loads.tcl flow/drc_nets.tcl $(PARTITION_SDC) $(P)/5_4_eco.spef flow/report.tcl,$(P_ENV) ROUTE_SCRIPT=split_loads.tcl SPEF=$(P)/5_4_eco.spef SIGNAL_LAYERS=M2-M5 CLOCK_LAYERS=M4-M5))
 $(eval $(call stage,chest_partition,final/chest_partition.odb,final.tcl,$(P)/5_5_split.odb,$(PARTITION_SDC) $(ROUTE_FILES),$(P_ENV)))
 
 $(PF)/chest_partition.spef $(PF)/chest_partition.def $(PF)/chest_partition.v: $(PF)/chest_partition.odb ;
@@ -269,20 +269,20 @@ $(eval $(call stage,chest,4_1_cts.odb,cts_top.tcl,$(T)/3_5_scan.odb,$(TOP_SDC) $
 $(eval $(call stage,chest,5_1_global_route.odb,global_route.tcl,$(T)/4_1_cts.odb,$(TOP_SDC) $(T_FINAL_BLOCKS) $(ROUTE_FILES),$(T_FINAL_ENV) HOLD_MARGIN=$(T_HOLD_MARGIN) SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7))
 $(eval $(call stage,chest,5_2_detail_route.odb,detail_route.tcl,$(T)/5_1_global_route.odb,,SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7))
 $(eval $(call stage,chest,5_2_detail_route.spef,extract.tcl,$(T)/5_2_detail_route.odb,,))
-$(eval $(call stage,chest,5_3_eco.odb,eco.sh,$(T)/5_2_detail_route.odb,flow/eco.tcl $(TOP_SDC) $(T_FINAL_BLOCKS) $(T)/5_2_detail_route.spef flow/report.tcl,$(T_FINAL_ENV) HOLD_MARGIN=$(T_HOLD_MARGIN) SPEF=$(T)/5_2_detail_route.spef SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7))
+$(eval $(call stage,chest,5_3_eco.odb,route_retry.sh,$(T)/5_2_detail_route.odb,flow/eco.tcl flow/drc_nets.tcl $(TOP_SDC) $(T_FINAL_BLOCKS) $(T)/5_2_detail_route.spef flow/report.tcl,$(T_FINAL_ENV) ROUTE_SCRIPT=eco.tcl HOLD_MARGIN=$(T_HOLD_MARGIN) SPEF=$(T)/5_2_detail_route.spef SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7))
 # As in the partition, a second round reads the first round's extraction.
 # In run 05 the top had one round: it repaired setup to +10.9 ps after
 # upsizing a clock buffer, and the final read gave -82.1 ps on paths that
 # legalization and the new routes had lengthened.
 $(eval $(call stage,chest,5_3_eco.spef,extract.tcl,$(T)/5_3_eco.odb,,))
 $(eval $(call stage,chest,5_3_eco.skew,port_skew.tcl,$(T)/5_3_eco.odb,$(T_SKEW_FILES) $(T)/5_3_eco.spef,$(T_FINAL_ENV) SPEF=$(CURDIR)/$(T)/5_3_eco.spef))
-$(eval $(call stage,chest,5_4_eco.odb,eco.sh,$(T)/5_3_eco.odb,flow/eco.tcl $(TOP_SDC) $(T_FINAL_BLOCKS) $(T)/5_3_eco.spef flow/report.tcl $(T)/5_3_eco.skew,$(T_FINAL_ENV) HOLD_MARGIN=$(T_HOLD_MARGIN) SPEF=$(T)/5_3_eco.spef SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7))
+$(eval $(call stage,chest,5_4_eco.odb,route_retry.sh,$(T)/5_3_eco.odb,flow/eco.tcl flow/drc_nets.tcl $(TOP_SDC) $(T_FINAL_BLOCKS) $(T)/5_3_eco.spef flow/report.tcl $(T)/5_3_eco.skew,$(T_FINAL_ENV) ROUTE_SCRIPT=eco.tcl HOLD_MARGIN=$(T_HOLD_MARGIN) SPEF=$(T)/5_3_eco.spef SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7))
 # The reference and table nets are split where their wire trees add more
 # than 150 ps of slew to their drivers' (run 07: -43.6 ps on the rotator
 # behind a 110-pin net at 253 ps).
 $(eval $(call stage,chest,5_4_eco.spef,extract.tcl,$(T)/5_4_eco.odb,,))
 $(eval $(call stage,chest,5_4_eco.skew,port_skew.tcl,$(T)/5_4_eco.odb,$(T_SKEW_FILES) $(T)/5_4_eco.spef,$(T_FINAL_ENV) SPEF=$(CURDIR)/$(T)/5_4_eco.spef))
-$(eval $(call stage,chest,5_5_split.odb,route_retry.sh,$(T)/5_4_eco.odb,flow/split_loads.tcl $(TOP_SDC) $(T_FINAL_BLOCKS) $(T)/5_4_eco.spef flow/report.tcl $(T)/5_4_eco.skew,$(T_FINAL_ENV) ROUTE_SCRIPT=split_loads.tcl SPLIT_WIRE_PS=150 SPEF=$(T)/5_4_eco.spef SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7))
+$(eval $(call stage,chest,5_5_split.odb,route_retry.sh,$(T)/5_4_eco.odb,flow/split_loads.tcl flow/drc_nets.tcl $(TOP_SDC) $(T_FINAL_BLOCKS) $(T)/5_4_eco.spef flow/report.tcl $(T)/5_4_eco.skew,$(T_FINAL_ENV) ROUTE_SCRIPT=split_loads.tcl SPLIT_WIRE_PS=150 SPEF=$(T)/5_4_eco.spef SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7))
 $(eval $(call stage,chest,final/chest.odb,final.tcl,$(T)/5_5_split.odb,$(TOP_SDC) $(T_FINAL_BLOCKS) $(ROUTE_FILES),$(T_FINAL_ENV)))
 $(eval $(call stage,chest,final/chest_shift.sdc,views.tcl,$(TF)/chest.odb,$(TF)/chest.spef constraints/chest_shift.sdc $(T_FINAL_BLOCKS),$(T_FINAL_ENV) VIEW=sdc CORNER=slow SPEF=$(CURDIR)/$(TF)/chest.spef BLOCK_LIB=$(CURDIR)/$(PF)/chest_partition_slow.lib SDC=$(CURDIR)/constraints/chest_shift.sdc))
 

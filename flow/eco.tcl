@@ -133,8 +133,10 @@ dict for {name members} [net_pins $block] {
   }
   incr touched
 }
-# A pin that the router found no access point for in an earlier attempt
-# of this round (flow/eco.sh) has its net routed again as well.
+# The nets of the pins that an earlier attempt of this round listed
+# (flow/route_retry.sh: a pin without an access point, or a net at or near
+# a violation that routing left) are routed again as well. A pin whose
+# instance the round removed is passed over.
 if {[info exists ::env(RETRY_PINS)]} {
   foreach pin [split [string trim $::env(RETRY_PINS)]] {
     if {$pin eq ""} {
@@ -142,17 +144,21 @@ if {[info exists ::env(RETRY_PINS)]} {
     }
     set slash [string last / $pin]
     set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-      error "no instance for pin $pin"
+    set iterm NULL
+    if {$inst ne "NULL"} {
+      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
     }
-    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      puts "Not routed again: $pin is no longer connected"
+      continue
+    }
     set net [$iterm getNet]
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
       incr touched
     }
-    puts "Routed again for pin access: [$net getName] of $pin"
+    puts "Routed again: [$net getName] of $pin"
   }
 }
 puts "Nets to route again: $touched"

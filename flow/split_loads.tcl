@@ -263,8 +263,9 @@ check_placement -verbose
 # ----------------------------------------------------------------------------
 
 # The routing follows eco.tcl: a net whose pins changed, moved or were
-# resized loses its wires, and a pin that the router found no access point
-# for in an earlier attempt (flow/route_retry.sh) has its net routed again.
+# resized loses its wires, and so does the net of each pin that an earlier
+# attempt listed (flow/route_retry.sh: a pin without an access point, or a
+# net at or near a violation that routing left).
 set touched 0
 dict for {name members} [net_pins $block] {
   if {[dict exists $routed_pins $name] && [dict get $routed_pins $name] eq $members} {
@@ -283,16 +284,20 @@ if {[info exists ::env(RETRY_PINS)]} {
     }
     set slash [string last / $pin]
     set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-      error "no instance for pin $pin"
+    set iterm NULL
+    if {$inst ne "NULL"} {
+      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
     }
-    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      puts "Not routed again: $pin is no longer connected"
+      continue
+    }
     set wire [[$iterm getNet] getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
       incr touched
     }
-    puts "Routed again for pin access: [[$iterm getNet] getName] of $pin"
+    puts "Routed again: [[$iterm getNet] getName] of $pin"
   }
 }
 puts "Nets to route again: $touched"
