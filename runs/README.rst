@@ -43,6 +43,8 @@ Run   Commit     Level            Stage reached   WNS (ps)  TNS (ps) Hold   Over
 09    68c9500    chest_eco        final (trial)   +10.4     0        +9.9   0         0     --
 10    7a62d77    chest_partition  sign-off        +12.2     0        +6.0   0         0     8,203
 10    7a62d77    chest            sign-off        +6.1      0        +6.7   0         0     5,780
+11    9d57c7c    chest_partition  sign-off        +12.2     0        +6.0   0         0     8,203
+11    9d57c7c    chest            sign-off        +6.1      0        +6.7   0         0     5,780
 ===== ========== ================ =============== ========= ======== ====== ========= ===== ==========
 
 Run 03 repeats run 02 with the signal layers set in the floorplan (M2 to
@@ -109,3 +111,7 @@ Records:
   both levels built from an empty folder, the top laid out again from the
   mended RTL, and sign-off PASS of both levels. Report excerpts are in
   ``10_reports/``.
+* ``11_route_retry.rst``: routing stages that start again around the
+  violations that detailed routing leaves, their trials, and both levels
+  built again from an empty folder, with sign-off of both levels. Report
+  excerpts are in ``11_reports/``.

@@ -52,30 +52,40 @@ are estimates.
 section 5.2). Before the mend one cycle read BUSY 0 with the count of the symbol before. The testbench run
 `symbol_end` reads `STATUS` in every `clk` cycle across a symbol end and fails on release 1.1's RTL. The
 partition's RTL is unchanged, and the top was laid out again from the mended RTL in run 10
-(`runs/10_symbol_end.rst`), one `make -j2 signoff` at commit `7a62d77` into an empty build folder.
+(`runs/10_symbol_end.rst`). Run 11 (`runs/11_route_retry.rst`) built both levels again with one
+`make -j2 signoff` at commit `9d57c7c` into an empty build folder, with the routing stages' retry below.
 
-| Run 10 | Partition | Top |
+| Run 11 | Partition | Top |
 |---|---|---|
 | `signoff run --record` | **SIGNOFF PASS**, 28 checks | **SIGNOFF PASS**, 29 checks |
 | Setup, slow corner | +12.2 ps | +6.1 ps |
 | Hold, fast corner | +6.0 ps | +6.7 ps |
 | Standard-cell area | 8,202.9 um2 | 5,780.0 um2 |
 | Power on the workload (estimate) | 53.67 mW | 263.21 mW |
-| Port-register skew, `clk`, SS / TT / FF | 27.1 / 25.2 / 23.7 ps | 18.3 / 13.8 / 11.7 ps |
-| Port-register skew, `hclk`, SS / TT / FF | -- | 3.3 / 2.9 / 2.8 ps |
 
-The partition gave run 08's figures exactly. The other figures of the table above are run 08's, and run 10
-did not measure them again apart from what its sign-off checks passed. The project's own checks passed on
-run 10's databases: scan (4 and 20 chains), four-state reset, SLVT share, utilization, outline, latency,
-and flat timing with every instance met (whole design +6.09 ps setup, +6.03 ps hold). The top's scan ran in
-`make`, and the other top checks were run by hand with the Makefile's commands on the same databases.
-`signoff run --release` and `make views` were not run on run 10.
+Run 11 gave run 10's sign-off figures at both levels, every top stage's own timing equalled run 10's, and
+the routed pictures of both levels are byte for byte run 10's. The mutants checks left the same survivors.
+The other figures of the table above are run 08's, and runs 10 and 11 did not measure them again apart from
+what their sign-off checks passed. The project's own checks passed on run 11's databases: scan (4 and 20 chains), four-state reset, SLVT share,
+utilization, outline, latency, and flat timing with every instance met (whole design +6.09 ps setup,
++6.03 ps hold). The partition's ran in `make`; the top's were run by hand with the Makefile's commands
+beside the top's sign-off, on the same databases.
+`signoff run --release` and `make views` were not run on runs 10 or 11.
 
-On the RTL of commit `a502845`, `bash .ci/run` passed on a clean clone with an empty HOME (11 of 11 steps,
-about 18 minutes): lock, design, bench, mutants and coverage at both levels and for revision 2, the
-partition's flow to global placement with its early sign-off and floorplan check, and the top's synthesis
-with its early sign-off. The top's mutants check caught 29 of 30 and 17 of 20, with survivors 19, 103, 104
-and 108 as in release 1.1.
+**Routing stages that end with violations.** From a clean checkout of `7f636cf`, `make -j2 signoff`
+stopped on two other machines in the top's load split: detailed routing left one violation after its 64
+iterations, and the stage retried only a stop on a pin without an access point. Since `9d57c7c` the ECO
+rounds and load splits of both levels run through `flow/route_retry.sh`, which also starts a stage again
+from its input when routing leaves violations. `flow/drc_nets.tcl` then lists the nets at or within 1 um
+of each violation, and the next attempt routes them again, up to three attempts. In run 11 this machine
+routed every stage as run 10 did, the load splits with 0 violations at the first attempt, so the new path
+did not run in the build. It ran only in the trials of `runs/11_route_retry.rst`, section 3. Why the other
+machines' routes departed from run 10's is not known, since their logs were not available here.
+
+On commit `9d57c7c`, `bash .ci/run` passed on a clean clone with an empty HOME (11 of 11 steps, about 24
+minutes beside the top's detailed routing): lock, design, bench, mutants and coverage at both levels and
+for revision 2, the partition's flow to global placement with its early sign-off and floorplan check, and
+the top's synthesis with its early sign-off. The later commits change only records and documents.
 
 **Revision 2 has no layout.** It adds `OVERFLOW_LANE` to `STATUS` bits 5:2 and reads `0x43480002` in `ID`
 (interface specification, section 7.6), as patches in `eco/` that `make eco-src` applies to a copy of
@@ -114,6 +124,9 @@ Known weaknesses of release 1.1:
   The current design mends it (run 10).
 - The ECO rounds' design repair runs without a parasitics estimate (EST-0027), so it sees no wires.
 - The split stage's 150 ps wire rule has no margin study.
+- The routing stages' retry around leftover violations has not run on a build that needed it: run 11 did
+  not, and the failing builds on other machines were not run again. Its 1 um reach has no study. A
+  violation with no net of the stage's input near it still stops the stage.
 - The top's first ECO round loses about 43 ps of setup in legalization and routing, which the second round
   repairs.
 - The ECO rounds still report the trunk buffer `clkbuf_2_3_0_clk_regs` as upsized. The clock-tree stage
