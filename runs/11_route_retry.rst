@@ -65,11 +65,32 @@ partition's routed database
 
 The ``gcd`` trial ran the new ``route_retry.sh`` with a stand-in stage
 script that copied a 9-violation report in its first attempt and routed
-the listed nets again in its second. A trial on the partition's real
-load-split stage, with the first attempt cut to one iteration, was
-started and stopped in its first attempt: beside the top's detailed
-routing it left about 6 GB of memory free. The new path has therefore not
-run on a real stage of this design.
+the listed nets again in its second.
+
+After run 11's sign-off, the partition's real load-split stage ran once
+more outside the build folder, on run 11's ``5_4_eco.odb`` at 10 threads,
+with a copy of ``flow/`` in which only the first attempt's detailed
+routing was cut to one iteration (``-droute_end_iter 1``). That forced a
+failure of the reported kind; the later attempts ran the committed stage.
+
+===================== =====================================================
+Attempt               Result
+===================== =====================================================
+1 (one iteration)     9 split buffers, 27 nets routed again, 20 violations
+                      left (9 metal spacing, 7 shorts, 3 end-of-line,
+                      1 cut short), stage stopped
+``drc_nets.tcl``      20 violations read, 46,086 wires decoded, 609 nets
+                      listed, among them clock nets such as the root net of
+                      ``clkbuf_0_clk_regs``
+2 (64 iterations)     629 nets routed again, 0 violations after 6
+                      iterations; the stage passed
+===================== =====================================================
+
+The trial took 2,062 s. Its database was not timed after routing and is
+not used; the stage's own timing lines are from before the split. The
+trial shows that the path reads a real report, lists nets of the real
+database and ends clean; it does not show that it clears the violation
+of the failing builds, whose cause is not known.
 
 4 Rebuild From Empty
 ====================
@@ -155,5 +176,8 @@ Not run on run 11: ``signoff run --release`` at either level and
 - The retry around leftover violations has not run on a stage of this
   design that needed it, and the failing builds were not run again with
   it. Whether it clears their violation is not shown.
-- The retry's 1 um reach is a choice without a study. A violation with no
-  net of the stage's input within it stops the stage.
+- The retry's 1 um reach is a choice without a study. In the trial it
+  took 609 nets for 20 violations, clock nets among them, so a retry can
+  route clock nets again and move their timing, which only the stage's
+  later checks and sign-off then see. A violation with no net of the
+  stage's input within it stops the stage.

@@ -79,7 +79,9 @@ rounds and load splits of both levels run through `flow/route_retry.sh`, which a
 from its input when routing leaves violations. `flow/drc_nets.tcl` then lists the nets at or within 1 um
 of each violation, and the next attempt routes them again, up to three attempts. In run 11 this machine
 routed every stage as run 10 did, the load splits with 0 violations at the first attempt, so the new path
-did not run in the build. It ran only in the trials of `runs/11_route_retry.rst`, section 3. Why the other
+did not run in the build. It ran only in the trials of `runs/11_route_retry.rst`, section 3: on the
+partition's real load split, with the first attempt cut to one iteration, 20 violations led to 609 nets
+routed again and a clean second attempt. Why the other
 machines' routes departed from run 10's is not known, since their logs were not available here.
 
 On commit `9d57c7c`, `bash .ci/run` passed on a clean clone with an empty HOME (11 of 11 steps, about 24
@@ -125,8 +127,9 @@ Known weaknesses of release 1.1:
 - The ECO rounds' design repair runs without a parasitics estimate (EST-0027), so it sees no wires.
 - The split stage's 150 ps wire rule has no margin study.
 - The routing stages' retry around leftover violations has not run on a build that needed it: run 11 did
-  not, and the failing builds on other machines were not run again. Its 1 um reach has no study. A
-  violation with no net of the stage's input near it still stops the stage.
+  not, and the failing builds on other machines were not run again. Its 1 um reach has no study, and it
+  can take clock nets that pass near a violation. A violation with no net of the stage's input near it
+  still stops the stage.
 - The top's first ECO round loses about 43 ps of setup in legalization and routing, which the second round
   repairs.
 - The ECO rounds still report the trunk buffer `clkbuf_2_3_0_clk_regs` as upsized. The clock-tree stage
