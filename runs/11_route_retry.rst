@@ -146,8 +146,10 @@ the top, 22 in the partition. The routed pictures of both levels
 
 The project's checks passed on run 11's final databases
 (``11_reports/project_checks.txt``, ``11_flat_timing/``). The partition's
-ran in ``make``. To land in time, the top's checks were run by hand with
-the Makefile's commands beside the top's sign-off, on the same databases.
+ran in ``make``. To land in time, the top's checks were first run by hand
+with the Makefile's commands beside the top's sign-off, on the same
+databases. The same ``make`` then ran them again after the top's sign-off,
+and ended with ``make signoff: every step passed``.
 
 ================== ================================================
 Check              Result

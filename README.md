@@ -68,8 +68,8 @@ the routed pictures of both levels are byte for byte run 10's. The mutants check
 The other figures of the table above are run 08's, and runs 10 and 11 did not measure them again apart from
 what their sign-off checks passed. The project's own checks passed on run 11's databases: scan (4 and 20 chains), four-state reset, SLVT share,
 utilization, outline, latency, and flat timing with every instance met (whole design +6.09 ps setup,
-+6.03 ps hold). The partition's ran in `make`; the top's were run by hand with the Makefile's commands
-beside the top's sign-off, on the same databases.
++6.03 ps hold). The top's were first run by hand with the Makefile's commands beside the top's
+sign-off, and the same `make` then ran them all again and ended with "every step passed".
 `signoff run --release` and `make views` were not run on runs 10 or 11.
 
 **Routing stages that end with violations.** From a clean checkout of `7f636cf`, `make -j2 signoff`
